@@ -115,7 +115,7 @@ vectors:
 	$(PYTHON) tests/cases/make_vectors.py
 
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
 
 early: $(PNR)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(PNR)/3_place.odb --out $(BUILD)/signoff/early
@@ -126,7 +126,7 @@ ci: test-model test check-floorplan early
 # Each step runs even when an earlier check failed, and the target fails if any did.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	for check in netlist-sims power-figures gating-check ir-budget; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -31,6 +31,19 @@ foreach clock {clk ingress_clk ring_clk} {
   set_input_delay {*}$tester -min 0.0 -add_delay $scan_inputs
 }
 
+# A pad feeds the chain of a single domain, and the tester launches its data
+# from that chain's clock. The entry of another clock models a launch that
+# the tester never makes, and its hold check against the later clk tree
+# would ask for 2 ns of delay cells on the scan inputs. Only that hold check
+# is cut. Its setup check stays as the bound of the crossing.
+foreach launch {clk ingress_clk ring_clk} {
+  foreach capture {clk ingress_clk ring_clk} {
+    if {$launch != $capture} {
+      set_false_path -hold -from [get_clocks $launch] -through $scan_inputs -to [get_clocks $capture]
+    }
+  }
+}
+
 # SCAN OUTPUTS
 # The egress pads keep their forwarded clock, so the scan outputs are timed
 # against egress_clk as in functional mode.

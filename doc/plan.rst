@@ -250,30 +250,31 @@ emptied and both halves are found free.
 Floorplan
 ---------
 
-The macro area is 2.27 mm2: eight banks of 784.48 x 336.46 um and two tables of 416.64 x 191.34 um. With about
-0.5 mm2 of standard cells (estimate until the placed figure), 52% utilization gives a core of about 2.3 mm
-square. The pad ring takes about 320 um a side (bond pad, pad 180 um deep, seal ring and its offset), so the
-die is about 3.0 mm. The outline is fixed at RTL freeze from the measured area.
+The macro area is 2.27 mm2: eight banks of 784.48 x 336.46 um and two tables of 416.64 x 191.34 um. The
+outline was fixed at RTL freeze from the measured area. The placed design of the frozen RTL covers 2.714 mm2
+(0.443 mm2 of standard cells with scan and placement repair, and the macros), and 52% utilization gives a core
+of 2284.5 um square. On the cell grid the core is 2284.32 x 2283.12 um. The pad ring takes 355 um a side
+(seal ring and bond pad 140 um, pad 180 um deep, 35 um for the core ring), so the die is 2994.72 um square.
 
 Every macro has its pins on one long edge, so every pin edge faces logic and the west and east ends stay free
 for the buses:
 
 - North row, flush with the core's top edge, pins down (R0): bank 0, bank 1, table A. Its width is
-  2 x 784.48 + 416.64 + 2 x 40 = 2065.6 um, which leaves a gap of about 240 um at the north-east corner for the
+  2 x 784.48 + 416.64 + 2 x 40 = 2065.6 um, which leaves a gap of about 218 um at the north-east corner for the
   registers and the ring port under the north pads.
 - Spine across the middle, back to back: banks 2 and 3 with pins up (MX) over banks 6 and 7 with pins down
   (R0), 20 um apart. It is 2 x 784.48 + 40 = 1609 um wide, which leaves a west end of about 400 um and an east
-  end of about 300 um.
+  end of about 275 um.
 - South row, flush with the core's bottom edge, pins up (MX): table B, bank 4, bank 5, with a gap of about
-  240 um at the south-west corner for the ingress spill.
+  218 um at the south-west corner for the ingress spill.
 - The macros stack 336.46 + 2 x 336.46 + 20 + 336.46 = 1366 um high, which leaves two channels of about
-  470 um. The north channel serves half A and the south channel half B. Ingress, FIFO, unpacker, CRC, packer and
+  458 um. The north channel serves half A and the south channel half B. Ingress, FIFO, unpacker, CRC, packer and
   rotator sit at the west end between both channels, egress at the east end.
 - A bank read takes 7.3 ns at the slow corner and leaves about 2 ns, so each read register sits beside its
   bank's data outputs. The bank write registers sit in the channels in front of their banks.
 - Halos are 40 um between macros and 20 um between the spine rows.
 
-Pads are 80 um wide. With about 2360 um of pad row on each edge, an edge holds 29 pads:
+Pads are 80 um wide. With about 2350 um of pad row on each edge, an edge holds 29 pads:
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,9 @@ set_layer_rc -via Via4 -resistance 2.0E-3
 set_layer_rc -via TopVia1 -resistance 0.4E-3
 set_layer_rc -via TopVia2 -resistance 0.22E-3
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+# Clock nets are routed on Metal4 and Metal5 only, so their estimate is the
+# mean of those two layers.
+set_wire_rc -clock -resistance 6.58E-04 -capacitance 1.26E-04
 
 # CONSTRAINTS
 read_sdc $sdc_file
@@ -94,8 +96,11 @@ set place_density 0.60
 # ROUTING
 # Metal1 holds the cell pins and rails. TopMetal1 and TopMetal2 carry supply
 # only. These need the tracks, so the floorplan applies them once it has made them.
+# Clock trunks cross up to 2 mm. On Metal2 and Metal3 such a wire took 0.9 ns
+# at global route against the tree's estimate, which unbalanced the branches
+# by up to 1.8 ns, so clock nets stay on the two low-resistance layers.
 proc set_routing_rules {} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
   # Metal2 is crowded by pin access, so it gets the largest reduction.
   set_global_routing_layer_adjustment Metal2 0.65

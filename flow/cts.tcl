@@ -123,6 +123,27 @@ proc free_point {x y margin} {
   return [lrange $best 1 2]
 }
 
+# Clock nets from each pad down to the registers and SRAMs
+proc clock_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net == "NULL"} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && \
+          ([is_buffer $inst] || [string match sg13g2_*lgcp* [[$inst getMaster] getName]])} {
+        lappend pending [[output_of $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # ROOT GATES
 # Each root gate stands at the centre of the registers and SRAMs below it,
 # at the top of its branch. The registers that compute its enable sit among
@@ -257,6 +278,12 @@ foreach macro $macros {
 global_connect
 detailed_placement
 
+dict for {domain gates} $root_gates {
+  foreach gate $gates {
+    set gate_spot($gate) [$gate getLocation]
+  }
+}
+
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
@@ -265,7 +292,52 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -macro_clustering_max_diameter 60 \
   -distance_between_buffers 300 \
+  -obstruction_aware \
   -repair_clock_nets
+
+# TREE CELLS OFF THE MACROS
+# The tree builder moves each root gate to the centre of its registers, which
+# for the tables gate lies inside the spine, and leaves some of its buffers
+# over macros. Legalization then pushed them up to 390 um away from their
+# nets. The gates go back to their legal spots, and every other tree cell
+# over a macro or halo moves to the nearest free point.
+dict for {domain gates} $root_gates {
+  foreach gate $gates {
+    $gate setLocation {*}$gate_spot($gate)
+  }
+}
+
+proc blocked {x y margin} {
+  global keep_outs dbu
+  set clearance [expr {round($margin * $dbu)}]
+  foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved 0
+foreach domain $domains {
+  foreach net [clock_nets $root_net($domain)] {
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match u_pad_* [$inst getName]] || [info exists gate_name($inst)]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[blocked $x $y 2.0]} {
+      $inst setLocation {*}[free_point $x $y 5.0]
+      incr moved
+    }
+  }
+}
+puts "tree cells moved off the macros: $moved"
 
 # ROOT GATE OUTPUTS
 # The tree builder puts the first buffer below a root gate at the centre of
@@ -276,15 +348,16 @@ dict for {domain gates} $root_gates {
     set net [[$gate findITerm GCLK] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getName] : [continue]}}]
     lassign [pin_location [$gate findITerm GCLK]] x y
-    add_buffer sg13g2_buf_16 [$net getName] $loads [list [microns $x] [microns $y]] clock_head_$gate_name($gate)
+    set head($gate) [add_buffer sg13g2_buf_16 [$net getName] $loads [list [microns $x] [microns $y]] clock_head_$gate_name($gate)]
   }
 }
 
 # SRAM BRANCHES
-# Each gate that clocks SRAMs drives a trunk buffer beside it, and the trunk
-# a buffer beside each SRAM's clock pins.
+# Each gate that clocks SRAMs drives a trunk buffer from the buffer beside
+# it, and the trunk a buffer beside each SRAM's clock pins. The weak gate
+# cell itself drives only the buffer beside it.
 dict for {gate members} $gate_macros {
-  set gate_net [[$gate findITerm GCLK] getNet]
+  set gate_net [[output_of $head($gate)] getNet]
   set leaf_pins {}
   foreach macro $members {
     foreach pin $macro_clock_pins {
@@ -303,6 +376,73 @@ dict for {gate members} $gate_macros {
 }
 estimate_parasitics -placement
 repair_clock_nets
+
+# LONG LEAVES
+# Where a domain has few sinks spread over the die, the tree builder's last
+# buffers drive sinks up to 1.5 mm away, with 0.5 to 0.9 ns of slew at the
+# slow corner. Every clock net whose loads lie farther than clock_reach from
+# its driver gets a buffer at the centre of each group of far loads. A group
+# holds up to 8 loads within clock_group of its first member.
+set clock_reach 150.0
+set clock_group 80.0
+
+proc split_clock_net {net} {
+  global clock_reach clock_group dbu
+  set driver [driver_of $net]
+  if {$driver == "NULL"} {
+    return 0
+  }
+  lassign [pin_location $driver] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    if {$distance > $clock_reach} {
+      lappend far [list $distance $x $y [$iterm getName]]
+    }
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  set added 0
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance x0 y0
+    set members {}
+    set rest {}
+    foreach load $far {
+      lassign $load distance x y name
+      if {[llength $members] < 8 && (abs($x - $x0) + abs($y - $y0)) / double($dbu) <= $clock_group} {
+        lappend members $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $members {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    lassign [free_point [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] 5.0] x y
+    add_buffer sg13g2_buf_8 [$net getName] [lmap load $members {lindex $load 3}] \
+      [list [microns $x] [microns $y]] clock_leaf
+    incr added
+  }
+  return $added
+}
+
+
+set leaf_buffers 0
+foreach domain $domains {
+  foreach net [clock_nets $root_net($domain)] {
+    if {[[driver_of $net] getInst] != [$block findInst u_pad_$domain]} {
+      incr leaf_buffers [split_clock_net $net]
+    }
+  }
+}
+puts "long leaves: $leaf_buffers buffers"
 
 global_connect
 detailed_placement
@@ -698,27 +838,6 @@ puts $report [format "egress_clk pad input: %.3f ns slow, %.3f ns fast" \
   [expr {[get_property $egress_pin arrival_min_rise] - $port_fast}]]
 puts $report "balancing stages: $stages"
 
-# Clock nets from each pad down to the registers and SRAMs
-proc clock_nets {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net == "NULL"} {
-      continue
-    }
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && \
-          ([is_buffer $inst] || [string match sg13g2_*lgcp* [[$inst getMaster] getName]])} {
-        lappend pending [[output_of $inst] getNet]
-      }
-    }
-  }
-  return $found
-}
-
 puts $report ""
 puts $report "Clock nets: largest fanout, worst slew on any clock net and at register clock pins (ns, slow corner)"
 puts $report ""
@@ -726,6 +845,7 @@ foreach domain $domains {
   set fanout 0
   set slew 0.0
   set register_slew 0.0
+  set gate_slew 0.0
   foreach net [clock_nets $root_net($domain)] {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set fanout [expr {max($fanout, [llength $loads])}]
@@ -734,10 +854,13 @@ foreach domain $domains {
       set slew [expr {max($slew, $pin_slew)}]
       if {[is_register_clock $iterm]} {
         set register_slew [expr {max($register_slew, $pin_slew)}]
+      } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK}} {
+        set gate_slew [expr {max($gate_slew, $pin_slew)}]
       }
     }
   }
-  puts $report [format "%-12s fanout %d, slew %.3f, at registers %.3f" $domain $fanout $slew $register_slew]
+  puts $report [format "%-12s fanout %d, slew %.3f, at registers %.3f, at clock gates and SRAMs %.3f" \
+    $domain $fanout $slew $register_slew $gate_slew]
 }
 close $report
 

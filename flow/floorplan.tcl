@@ -10,7 +10,7 @@ proc snap {value grid} {
 # DIE AND CORE
 # The core side is the one figure to change when the outline is fixed from the
 # measured cell area at 52% utilization. Everything below derives from it.
-set core_side 2310.0
+set core_side 2284.5
 
 # From the die edge inwards: seal ring and bond pad (70 um each), the pad row
 # (180 um) and the space that holds the core ring.

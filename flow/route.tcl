@@ -65,9 +65,7 @@ if {$overflow} {
 
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics now follow the routes. New and resized cells are legalized
-# and only their nets are routed again. Hold was repaired on the finished
-# tree. Repeating it here reroutes every touched net in turn, which took
-# over a quarter of an hour on this design, so only setup is repaired.
+# and only their nets are routed again.
 estimate_parasitics -global_routing
 report_timing_stage 5_global_route_before_repair
 
@@ -80,9 +78,18 @@ set egress_inputs [get_ports egress_credit]
 set_false_path -to $egress_outputs
 set_false_path -from $egress_inputs
 
-global_route -start_incremental
+# The resizer reroutes the nets that it changes by itself. Wrapping it in
+# an incremental session of our own made the router's edge usage wrap
+# below zero (GRT-0229), so only the legalization is wrapped.
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 

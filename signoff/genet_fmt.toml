@@ -1,6 +1,9 @@
 include = "signoff/genet_fmt.limits.toml"
 design = "design.json"
 
+# A 3 mm die with ten macros takes the rule decks and the gate-level runs well past their default time-outs.
+patience = 4
+
 [files]
 synth = "build/synth/genet_fmt.v"
 odb = "build/pnr/6_final.odb"
