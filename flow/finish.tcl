@@ -28,9 +28,8 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # PARASITICS
-# The extraction rules are those of the kit's OpenROAD platform. One set
-# serves both corners.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# The kit's nominal extraction rules serve both corners.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/6_final.spef

@@ -11,3 +11,9 @@ cts_first,e3082db,clock tree,-1.36,-332,-1.37,,,,first_clock_tree.rst
 global_route_first,e3082db,global route,-1.72,-3.2,-3.14,0,,,first_clock_tree.rst
 cts_gates_at_sinks,2a7c54c,clock tree,-0.809,-375.0,-0.012,,,,first_clock_tree.rst
 global_route_second,2a7c54c,global route (failed in repair),-5.209,-3083.8,-2.022,,,,first_clock_tree.rst
+place_outline,dd566e4,placement,,,,,,442423,clock_tree_rework.rst
+cts_r1,6e2e41d with the new route repair,clock tree,0.086,0.000,-0.913,,,549719,clock_tree_rework.rst
+global_route_r1,6e2e41d with the new route repair,global route,-0.198,-0.198,-2.011,0,,,clock_tree_rework.rst
+cts_r2,between 6e2e41d and dd566e4,clock tree,0.072,0.000,0.025,,,534034,clock_tree_rework.rst
+cts_r3,dd566e4,clock tree,0.052,0.000,0.025,,,527450,clock_tree_rework.rst
+global_route_r3,dd566e4,global route,-0.017,-0.017,-0.027,0,,,clock_tree_rework.rst
