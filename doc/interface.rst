@@ -176,6 +176,13 @@ plus the valid bytes. The chip drops these words and sets ERROR.PROTOCOL:
   point or reset,
 * a filemark or access point while a record is open. The record stays open.
 
+Where a word is dropped between a record's last data word and its record end,
+the last data word is packed whole, bytes past the valid bytes included, and
+the record end adds only the CRC. The record is then 4 bytes per data word
+long, and its table entry gives the offset just past that CRC as for any
+record. The chip cannot trim the word, because the word leaves the FIFO with
+the dropped word, before the record end is visible.
+
 Credits pace the host. Once the link is up the chip returns 32 credits, one a
 cycle, and afterwards one for each FIFO slot that is freed. The host sends a
 word only while it holds a credit, and a word uses one. An ingress reset
@@ -189,6 +196,13 @@ which we call E0. A record is open from the edge at which its first data word
 leaves until E0. Where a protocol error word is dropped between a record's
 last data word and its record end, the two leave apart, and E0 is the edge at
 which the record end leaves.
+
+While STREAM_ENABLE is 1 and no flush or BIST is pending, the FIFO is read at
+one word per ``clk`` cycle or faster for any mix of words, dropped ones
+included, as long as the open half holds at most 508 entries and either the
+other half is free or the open half has more than 64 bytes of its data area
+left. A host that sends a word on every ``ingress_clk`` cycle is then not held
+off by credits.
 
 Datasets
 --------

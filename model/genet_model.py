@@ -143,13 +143,23 @@ class GenetModel:
             self._end_record(truncated=False)
         elif kind in (FILEMARK, ACCESS_POINT):
             if self._held is not None:
-                self.errors["protocol"] += 1
+                self._drop_in_record()
                 return
             self._log(entry_word(kind, len(self._data)))
             self.mark_count += 1
             self._check_close()
+        elif self._held is not None:
+            self._drop_in_record()
         else:
             self.errors["protocol"] += 1
+
+    def _drop_in_record(self):
+        # Pack the held data word whole, because the chip issues it before the
+        # record end and its valid bytes are visible. The empty held word keeps
+        # the record open.
+        self.errors["protocol"] += 1
+        self._commit(self._held)
+        self._held = b""
 
     def _take_data(self, word):
         if self._held is not None:

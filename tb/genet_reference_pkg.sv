@@ -38,6 +38,7 @@ package genet_reference_pkg;
     int group;           // truncation group, 0 for a record that surely left the FIFO
     longint end_word;    // host word number of the record end, -1 while unsent
     bit last;            // last place where a racing flush can act
+    bit whole_last;      // last data word packed whole after a dropped word
 
     function new(int kind);
       this.kind = kind;
@@ -63,6 +64,7 @@ package genet_reference_pkg;
     // PARSER OF INGRESS WORDS
     byte unsigned open_record[$];
     int open_words;
+    bit open_whole;      // a word was dropped after the last data word
 
     // COUNTERS SINCE CORE RESET
     longint record_count;
@@ -88,6 +90,7 @@ package genet_reference_pkg;
       carry_truncated = 0;
       open_record.delete();
       open_words = 0;
+      open_whole = 0;
       dataset_number = 0;
       record_count = 0;
       mark_count = 0;
@@ -115,6 +118,7 @@ package genet_reference_pkg;
         for (int lane = 0; lane < 4; lane++)
           open_record.push_back(word[8*lane +: 8]);
         open_words++;
+        open_whole = 0;
         return null;
       end
       kind = word[31:28];
@@ -123,28 +127,30 @@ package genet_reference_pkg;
           protocol_errors++;
           return null;
         end
-        valid_bytes = int'(word[1:0]) + 1;
+        // Keep all four bytes of a last data word that a dropped word follows, because the chip issues that word
+        // before the record end is visible
+        valid_bytes = open_whole ? 4 : int'(word[1:0]) + 1;
         repeat (4 - valid_bytes)
           void'(open_record.pop_back());
         created = new(KIND_RECORD);
         created.data = new[open_record.size()];
         foreach (open_record[i])
           created.data[i] = open_record[i];
+        created.whole_last = open_whole;
         open_record.delete();
         open_words = 0;
+        open_whole = 0;
         events.push_back(created);
         return created;
       end
-      if (kind == 4'h2 || kind == 4'h3) begin
-        if (open_words != 0) begin
-          protocol_errors++;
-          return null;
-        end
+      if ((kind == 4'h2 || kind == 4'h3) && open_words == 0) begin
         created = new(kind == 4'h2 ? KIND_FILEMARK : KIND_ACCESS_POINT);
         events.push_back(created);
         return created;
       end
       protocol_errors++;
+      if (open_words != 0)
+        open_whole = 1;
       return null;
     endfunction
 
@@ -185,10 +191,12 @@ package genet_reference_pkg;
         foreach (open_record[i])
           partial.data[i] = open_record[i];
         partial.group = group;
+        partial.whole_last = open_whole;
         events.push_back(partial);
       end
       open_record.delete();
       open_words = 0;
+      open_whole = 0;
     endfunction
 
     // PACKING
@@ -290,7 +298,7 @@ package genet_reference_pkg;
         end else if (found[31:30] == 2'd1 && found[29]) begin
           resolved[item.group] = 1;
           taken = int'(found[14:0]) - 4 - offset;
-          if (taken < 4 || taken >= length || taken % 4 != 0) begin
+          if (taken < 4 || taken > length || taken == length && !item.whole_last || taken % 4 != 0) begin
             errors++;
             $display("ERROR model: truncated entry %0d claims %0d bytes of a %0d-byte record at offset %0d",
                      index, taken, length, offset);

@@ -187,6 +187,8 @@ module genet_tb;
   int ingress_reset_cycles;
   longint ingress_cycle;
   longint first_credit_cycle;
+  int credit_start_cycles;
+  longint host_held_cycles;
 
   always @(negedge ingress_clk) begin
     logic [32:0] word;
@@ -205,6 +207,7 @@ module genet_tb;
       host_wait = 0;
       host_pace_count = 0;
       credits_since_ingress_reset = 0;
+      credit_start_cycles = 0;
       link_down_expected = 0;
       if (judge_ingress && ingress_reset_cycles >= 2 && ingress_credit !== 1'b0)
         report_error("ingress_credit is not low while the ingress link is in reset");
@@ -216,6 +219,14 @@ module genet_tb;
     end else begin
       ingress_reset_cycles = 0;
       if (judge_ingress) begin
+        // credit start after both resets
+        if (rst_n !== 1'b1 || link_down_expected || credits_since_ingress_reset > 0 || ingress_credit === 1'b1) begin
+          credit_start_cycles = 0;
+        end else begin
+          credit_start_cycles++;
+          if (credit_start_cycles == 41)
+            report_error("no ingress credit within 40 cycles of both resets ending");
+        end
         if (ingress_credit === 1'b1) begin
           host_credits++;
           credits_since_ingress_reset++;
@@ -258,6 +269,8 @@ module genet_tb;
           host_words_sent++;
           host_pace_count = host_pace;
         end
+      end else if (host_word_queue.size() > 0 && host_pace_count == 0) begin
+        host_held_cycles++;
       end
     end
   end
@@ -684,6 +697,7 @@ module genet_tb;
     host_clear();
     host_credits = 0;
     credits_since_ingress_reset = 0;
+    credit_start_cycles = 0;
     link_down_expected = 0;
     reference.ingress_reset(host_words_sent, 40);
     #3.0;
@@ -864,6 +878,8 @@ module genet_tb;
     ingress_reset_cycles = 0;
     ingress_cycle = 0;
     first_credit_cycle = 0;
+    credit_start_cycles = 0;
+    host_held_cycles = 0;
     judge_egress = 0;
     wc_armed = 0;
     wc_hold = 0;

@@ -712,6 +712,37 @@
     final_checks(32'h0);
   endtask
 
+  // DROPPED WORDS AT THE PAD RATE
+  // Every record end gives 1 to 4 valid bytes in turn, and every seventh record has two dropped words.
+  task automatic stream_dropped_words(input int records);
+    logic [32:0] dropped[3];
+    longint held_before;
+    int lowest;
+    dropped = '{{1'b1, 4'h2, 28'd0}, {1'b1, 4'h3, 28'd0}, {1'b1, 4'h7, 28'd0}};
+    wait_quiet();
+    for (int index = 0; index < records; index++) begin
+      repeat (random_range(1, 2))
+        host_push({1'b0, 32'(random_word())}, 0);
+      host_push(dropped[index % 3], 0);
+      if (index % 7 == 6)
+        host_push(dropped[(index + 1) % 3], 0);
+      host_push({1'b1, 4'h1, 26'd0, 2'(index % 4)}, 0);
+    end
+
+    held_before = host_held_cycles;
+    lowest = host_credits;
+    while (host_word_queue.size() > 0) begin
+      @(negedge ingress_clk);
+      if (host_credits < lowest)
+        lowest = host_credits;
+    end
+    $display("%0d records with a dropped word before the record end: host credits fell to %0d, held off %0d cycles",
+             records, lowest, host_held_cycles - held_before);
+    if (host_held_cycles != held_before)
+      report_error($sformatf("the host was held off by credits for %0d cycles at the pad rate",
+                             host_held_cycles - held_before));
+  endtask
+
   // REGISTER RING
   task automatic ring_reset_in_frame(input logic [31:0] payload, input int reset_bit, input int cycles);
     int marks;
@@ -836,6 +867,13 @@
     reg_write(IRQ_STATUS, 32'h7);
     expect_irq(1'b0);
     reg_write(IRQ_MASK, 32'h0);
+
+    // a dropped word before each record end, at the pad rate
+    stream_dropped_words(100);
+    wait_quiet();
+    reg_check(ERROR, 32'h1, "records with a dropped word before the record end");
+    reg_write(ERROR, 32'h1);
+    reg_write(IRQ_STATUS, 32'h7);
 
     // a word sent into a full FIFO, once the host is out of credits with the stream stopped
     reg_write(CONTROL, 32'h0);
