@@ -41,10 +41,12 @@ proc pin_location {iterm} {
 }
 
 # insert_buffer appends a number to the names it is given, so the new
-# instance is taken from its result.
+# instance is taken from its result. The net gets a name of its own,
+# because where a net and a cell share a name, the SPEF's internal nodes of
+# the net read as pins of the cell and its parasitics are lost.
 proc add_buffer {cell net pins location name} {
   set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-    -location $location -buffer_name $name -net_name $name]
+    -location $location -buffer_name $name -net_name ${name}_net]
   return [[ord::get_db_block] findInst [get_full_name $inst]]
 }
 

@@ -57,4 +57,4 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
 report_clock_skew > $report_dir/6_final_clock.rpt
 report_design_area
-report_cell_usage > $report_dir/6_final_cells.rpt
+report_cell_usage -file $report_dir/6_final_cells.rpt
