@@ -9,16 +9,17 @@ create_generated_clock -name egress_clk -source [get_ports clk] -divide_by 1 [ge
 
 source constraints/environment.sdc
 
-# Port budgets count from the mean clock arrival at the registers.
-source /opt/signoff/sdc.tcl
+# PORT BUDGETS
+# Every port sits on a pad, so its budget counts from the edge at its clock's
+# pin. The inputs' hold of 0 ns at the pin against clock trees of about 2 ns
+# is met by delay cells that the flow's hold repair inserts.
 
 # INGRESS
-set ingress_clock [at_mean_arrival ingress_clk]
 set ingress_inputs [get_ports {ingress_valid ingress_control ingress_data[*]}]
-set_input_delay {*}$ingress_clock -max 4.5 $ingress_inputs
-set_input_delay {*}$ingress_clock -min 0.0 $ingress_inputs
-set_output_delay {*}$ingress_clock -max 5.0 [get_ports ingress_credit]
-set_output_delay {*}$ingress_clock -min 0.0 [get_ports ingress_credit]
+set_input_delay -clock ingress_clk -max 4.5 $ingress_inputs
+set_input_delay -clock ingress_clk -min 0.0 $ingress_inputs
+set_output_delay -clock ingress_clk -max 5.0 [get_ports ingress_credit]
+set_output_delay -clock ingress_clk -min 0.0 [get_ports ingress_credit]
 
 # EGRESS
 set egress_outputs [get_ports {egress_valid egress_first egress_data[*]}]
@@ -28,11 +29,10 @@ set_input_delay -clock egress_clk -max 4.5 [get_ports egress_credit]
 set_input_delay -clock egress_clk -min 0.0 [get_ports egress_credit]
 
 # RING
-set ring_clock [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_clock -max 16.0 [get_ports ring_in]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_in]
-set_output_delay {*}$ring_clock -max 16.0 [get_ports {ring_out ring_irq}]
-set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out ring_irq}]
+set_input_delay -clock ring_clk -max 16.0 [get_ports ring_in]
+set_input_delay -clock ring_clk -min 0.0 [get_ports ring_in]
+set_output_delay -clock ring_clk -max 16.0 [get_ports {ring_out ring_irq}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out ring_irq}]
 
 # RESETS
 # The reset pads are asynchronous to every clock. Each is bounded to its

@@ -19,29 +19,16 @@ create_generated_clock -name egress_clk -source [get_ports clk] -divide_by 1 [ge
 
 source constraints/environment.sdc
 
-source /opt/signoff/sdc.tcl
-
 # SCAN INPUTS
 # A chain stays within one clock domain, but any ingress_data pad may feed
-# a chain of any domain, so each pad is timed against all three clocks.
+# a chain of any domain, so each pad is timed against all three clocks. The
+# budgets count from the clock pins, which the tester drives together.
 set scan_inputs [get_ports {ingress_data[*]}]
+set add_delay {}
 foreach clock {clk ingress_clk ring_clk} {
-  set tester [at_mean_arrival $clock]
-  set_input_delay {*}$tester -max 20.0 -add_delay $scan_inputs
-  set_input_delay {*}$tester -min 0.0 -add_delay $scan_inputs
-}
-
-# A pad feeds the chain of a single domain, and the tester launches its data
-# from that chain's clock. The entry of another clock models a launch that
-# the tester never makes, and its hold check against the later clk tree
-# would ask for 2 ns of delay cells on the scan inputs. Only that hold check
-# is cut. Its setup check stays as the bound of the crossing.
-foreach launch {clk ingress_clk ring_clk} {
-  foreach capture {clk ingress_clk ring_clk} {
-    if {$launch != $capture} {
-      set_false_path -hold -from [get_clocks $launch] -through $scan_inputs -to [get_clocks $capture]
-    }
-  }
+  set_input_delay -clock $clock -max 20.0 {*}$add_delay $scan_inputs
+  set_input_delay -clock $clock -min 0.0 -add_delay $scan_inputs
+  set add_delay -add_delay
 }
 
 # SCAN OUTPUTS
@@ -54,16 +41,14 @@ set_input_delay -clock egress_clk -max 20.0 [get_ports egress_credit]
 set_input_delay -clock egress_clk -min 0.0 [get_ports egress_credit]
 
 # OTHER PORTS
-set ingress_tester [at_mean_arrival ingress_clk]
-set_input_delay {*}$ingress_tester -max 20.0 [get_ports {ingress_valid ingress_control}]
-set_input_delay {*}$ingress_tester -min 0.0 [get_ports {ingress_valid ingress_control}]
-set_output_delay {*}$ingress_tester -max 20.0 [get_ports ingress_credit]
-set_output_delay {*}$ingress_tester -min 0.0 [get_ports ingress_credit]
+set_input_delay -clock ingress_clk -max 20.0 [get_ports {ingress_valid ingress_control}]
+set_input_delay -clock ingress_clk -min 0.0 [get_ports {ingress_valid ingress_control}]
+set_output_delay -clock ingress_clk -max 20.0 [get_ports ingress_credit]
+set_output_delay -clock ingress_clk -min 0.0 [get_ports ingress_credit]
 
-set ring_tester [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_tester -max 20.0 [get_ports ring_in]
-set_input_delay {*}$ring_tester -min 0.0 [get_ports ring_in]
-set_output_delay {*}$ring_tester -max 20.0 [get_ports {ring_out ring_irq}]
-set_output_delay {*}$ring_tester -min 0.0 [get_ports {ring_out ring_irq}]
+set_input_delay -clock ring_clk -max 20.0 [get_ports ring_in]
+set_input_delay -clock ring_clk -min 0.0 [get_ports ring_in]
+set_output_delay -clock ring_clk -max 20.0 [get_ports {ring_out ring_irq}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out ring_irq}]
 
 source constraints/crossings.sdc

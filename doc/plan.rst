@@ -311,6 +311,22 @@ the same balanced branch, every one of the 1,250 functional macro inputs would m
 macro clock pins are therefore built about 1 ns ahead of their write and read registers, which meets hold
 without a delay cell on each input and adds to the read path's margin.
 
+The tree is built in this order:
+
+- Each root gate stands at the centre of its registers, outside the macros and halos. The tree builder runs
+  from each clock pad with the root gates and the inferred gates as sinks, in clusters of eight within 60 um.
+- The weak gate cell drives only a buffer beside it. The SRAM clock pins hang from that buffer through a trunk
+  buffer and a buffer beside each macro.
+- Loads of a clock net that lie more than 150 um from its driver are driven in groups of up to eight by a
+  buffer at each group's centre, so that no clock pin sees more than about 0.1 ns of slew at the slow corner.
+- Every branch is lengthened by buffer stages at its root to the latest branch of its domain, less 1.0 ns for
+  the SRAM branches and 0.2 ns for the forwarded ``egress_clk``.
+- The ``ingress_credit`` register stays off the tree and is clocked by one buffer from the ``ingress_clk`` pad,
+  because the port budgets count from the clock pins and the 16 mA pad takes about 3.5 ns of the 4.7 ns that
+  the output has at the slow corner.
+- Clock nets are routed on Metal4 and Metal5 only, so that a trunk of 2 mm costs about the delay the tree was
+  balanced for.
+
 Power
 -----
 

@@ -61,12 +61,14 @@ set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
 set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
 set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-set_layer_rc -via Via1 -resistance 2.0E-3
-set_layer_rc -via Via2 -resistance 2.0E-3
-set_layer_rc -via Via3 -resistance 2.0E-3
-set_layer_rc -via Via4 -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
+# Via resistances are those that sign-off gives the extraction, ten times
+# the platform's figures.
+set_layer_rc -via Via1 -resistance 20.0E-3
+set_layer_rc -via Via2 -resistance 20.0E-3
+set_layer_rc -via Via3 -resistance 20.0E-3
+set_layer_rc -via Via4 -resistance 20.0E-3
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 # Clock nets are routed on Metal4 and Metal5 only, so their estimate is the
 # mean of those two layers.

@@ -236,6 +236,17 @@ foreach domain $domains {
   }
 }
 
+# CREDIT REGISTER
+# ingress_credit is timed from the ingress_clk pin, and its 16 mA pad takes
+# about 3.5 ns of the 4.7 ns at the slow corner. Its register stays off the
+# tree and is clocked after it by one buffer from the pad.
+set credit_register [$block findInst u_core.u_ingress_port.ingress_credit_reg]
+if {$credit_register == "NULL"} {
+  utl::error FLW 29 "ingress credit register not found"
+}
+set credit_clock [$credit_register findITerm CLK]
+$credit_clock disconnect
+
 # SRAM CLOCK PINS
 # The SRAM clock pins leave their gate's net while the tree is built, so
 # that the tree builder balances the registers alone. They come back on a
@@ -633,12 +644,6 @@ dict for {branch data} $branches {
   set lead($branch) [expr {$branch_kind($branch) == "sram" ? $macro_lead : 0.0}]
 }
 
-# The ingress credit register sits on the ungated branch of its domain.
-# That branch is kept a little ahead of the gated registers, which gives the
-# credit output more of its budget while it stays within the port skew
-# window around the mean arrival.
-set lead(ingress_clk\ ungated) 0.2
-
 # The egress data registers launch on the clk target, and egress_credit is
 # captured there. The forwarded clock leaves a little ahead of that edge, so
 # that the outputs keep their hold time at the egress_clk pin and the credit
@@ -869,10 +874,22 @@ close $report
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_clock_latency >> $report_dir/4_cts_skew.rpt
 
+# CREDIT REGISTER CLOCK
+$credit_clock connect $root_net(ingress_clk)
+lassign [pin_location $credit_clock] x y
+add_buffer sg13g2_buf_8 [$root_net(ingress_clk) getName] [list [$credit_register getName]/CLK] \
+  [list [microns $x] [microns $y]] clock_credit
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set credit_pin [get_pins [$credit_register getName]/CLK]
+puts [format "ingress credit register clocked at %.3f ns slow, %.3f ns fast" \
+  [get_property $credit_pin arrival_max_rise] [get_property $credit_pin arrival_min_rise]]
+
 # TIMING REPAIR
-# Port budgets count from the mean clock arrival at the registers, so the
-# SDC is read again on the finished tree. Setup is repaired first, then
-# hold at both corners with a small margin.
+# The SDC is read again with the tree marked as built, which drops the
+# forwarded clock's stand-in latency. Setup is repaired first, then hold at
+# both corners with a small margin.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement

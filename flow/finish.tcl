@@ -28,8 +28,11 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # PARASITICS
-# The kit's nominal extraction rules serve both corners.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
+# The kit's pattern rules, as sign-off uses them, serve both corners.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/6_final.spef

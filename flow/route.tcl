@@ -7,8 +7,8 @@ if {$stop_after ni {"" global}} {
   utl::error FLW 40 "ROUTE_STOP must be empty or global, not '$stop_after'"
 }
 
-# Port budgets count from the mean clock arrival at the registers of the
-# built tree, so the SDC is read again with the tree marked as built.
+# The SDC is read with the tree marked as built, without the forwarded
+# clock's stand-in latency.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -81,14 +81,17 @@ set_false_path -from $egress_inputs
 # The resizer reroutes the nets that it changes by itself. Wrapping it in
 # an incremental session of our own made the router's edge usage wrap
 # below zero (GRT-0229), so only the legalization is wrapped.
-repair_design
+# Nets over 0.15 pF came out of extraction 1.3 times their global-route
+# estimate, mostly those that detour round the spine, so slew and
+# capacitance are repaired with margins that cover it.
+repair_design -slew_margin 30 -cap_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion

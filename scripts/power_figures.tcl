@@ -30,7 +30,7 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "spef"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set parasitics "extracted"
 } else {
   set_wire_rc -signal -layer Metal3

@@ -60,7 +60,7 @@ reason = "the 2 pF board load takes the 16 mA pad to within 5% of its capacitanc
 # PORT REGISTERS
 [[timing.offset]]
 name = ["u_core.u_ingress_port.ingress_credit_reg"]
-reason = "the credit register is clocked from a tap ahead of the ingress root gate, so that ingress_credit meets its 5.0 ns output budget"
+reason = "the credit register is clocked by one buffer from the ingress_clk pad, ahead of the tree, so that ingress_credit meets its 5.0 ns output budget at the pin"
 
 # CROSSINGS
 [[crossing]]
@@ -72,6 +72,11 @@ reason = "FIFO Gray pointers, each bit through a two-stage sync_bit"
 scheme = "synchroniser"
 from = ["*.request_reg", "*.acknowledge_reg"]
 reason = "four-phase ring handshake levels, each through a sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.read_ready_reg"]
+reason = "FIFO read side ready level into the ingress domain through a sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"
