@@ -875,10 +875,17 @@ report_clock_skew > $report_dir/4_cts_skew.rpt
 report_clock_latency >> $report_dir/4_cts_skew.rpt
 
 # CREDIT REGISTER CLOCK
-$credit_clock connect $root_net(ingress_clk)
+# The buffer is made in the database, since insert_buffer refuses a net
+# that the estimator has already seen (EST-0104).
+set credit_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_credit]
+set credit_net [odb::dbNet_create $block clock_credit_net]
+$credit_net setSigType CLOCK
+[$credit_buffer findITerm A] connect $root_net(ingress_clk)
+[$credit_buffer findITerm X] connect $credit_net
+$credit_clock connect $credit_net
 lassign [pin_location $credit_clock] x y
-add_buffer sg13g2_buf_8 [$root_net(ingress_clk) getName] [list [$credit_register getName]/CLK] \
-  [list [microns $x] [microns $y]] clock_credit
+$credit_buffer setLocation $x $y
+$credit_buffer setPlacementStatus PLACED
 global_connect
 detailed_placement
 estimate_parasitics -placement
