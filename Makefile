@@ -23,14 +23,14 @@ all: place
 # gives every file a new date while build/ may be kept.
 STAMP_synth := $(RTL) flow/synth.tcl design.json
 SET_synth := LANES=$(LANES)
-STAMP_floorplan := $(SYNTH)/genet_fmt.v flow/common.tcl flow/floorplan.tcl $(SDC_ALL)
+STAMP_floorplan := $(SYNTH)/genet_fmt.v flow/common.tcl flow/floorplan.tcl flow/bondpad_70x70.lef $(SDC_ALL)
 STAMP_power_grid := $(PNR)/1_floorplan.odb flow/common.tcl flow/power_grid.tcl
 STAMP_place := $(PNR)/2_power_grid.odb flow/common.tcl flow/place.tcl $(SDC_ALL)
 SET_place := THREADS=$(THREADS)
 STAMP_cts := $(PNR)/3_place.odb flow/common.tcl flow/cts.tcl $(SDC_ALL)
 STAMP_route := $(PNR)/4_cts.odb flow/common.tcl flow/route.tcl $(SDC_ALL)
 STAMP_finish := $(PNR)/5_route.odb flow/common.tcl flow/finish.tcl $(SDC_ALL)
-STAMP_gds := $(PNR)/6_final.def scripts/stream_gds.py scripts/fill_gds.py
+STAMP_gds := $(PNR)/6_final.def scripts/stream_gds.py scripts/fill_gds.py flow/bondpad_70x70.lef
 
 # Each stamp first brings the stage before it up to date, then hashes it.
 $(BUILD)/stamps/%.sha: FORCE

@@ -19,8 +19,9 @@ if {![info exists input_db]} {
   foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
   }
-  # The kit has no abstract of its bond pad, so the one of the OpenROAD flow scripts is read.
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+  # The kit has no abstract of its bond pad. Ours follows the layout of the
+  # kit's bondpad PCell, whose stack runs from Metal3 to TopMetal2.
+  read_lef flow/bondpad_70x70.lef
 }
 
 # TIMING LIBRARIES

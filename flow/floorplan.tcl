@@ -141,6 +141,27 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond bondpad_70x70 $pad_names -offset [list 5.0 [expr {-$seal_and_bond / 2}]]
+
+# PORT PINS
+# Each port's pin lands on the top layer of its bond pad. Signal routing
+# ends on Metal5, so the signal ports move to Metal5 of the same stack.
+# Supply ports stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set rects [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach rect $rects {
+      odb::dbBox_create $pin $metal5 {*}$rect
+    }
+    $pin setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 # MACROS

@@ -8,13 +8,13 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 references = os.path.join(kit, "libs.ref")
 srams = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
-# The kit has no abstract of its bond pad, so the floorplan reads the one of
-# the OpenROAD flow scripts. Its layout is made from the kit's own PCell.
+# The kit has no abstract of its bond pad, so the flow reads its own. The
+# layout is made from the kit's own PCell.
 lef_files = [
     os.path.join(references, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
     os.path.join(references, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(references, "sg13g2_io", "lef", "sg13g2_io.lef"),
-    os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "bondpad_70x70.lef"),
+    os.path.join("flow", "bondpad_70x70.lef"),
 ] + [os.path.join(references, "sg13g2_sram", "lef", name + ".lef") for name in srams]
 
 gds_files = [
