@@ -41,6 +41,7 @@ read_spef $build_dir/6_final.spef
 # TIMING
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 set report [open $report_dir/6_final_slack.rpt w]
 foreach {corner side} {slow max fast max slow min fast min} {

@@ -12,6 +12,7 @@ if {$stop_after ni {"" global}} {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 proc corner_slacks {} {
   set figures {}
