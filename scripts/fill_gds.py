@@ -72,16 +72,19 @@ macro_outlines.merge()
 # ACTIV AND GATPOLY
 # No device layer may lie over a cell, so the cell outlines are the keep-out,
 # with the few front-end shapes drawn in the top cell itself.
-# A tile holds an Activ square of 5 um and a GatPoly bar of 4 by 5 um
-# beside it, spaced by the 1.1 um that each needs from the other. That
-# fills 37% of the free area with Activ and 30% with GatPoly, because the
-# cells and SRAMs leave both below their global minimum of 35% and 15%.
+# A tile holds two Activ squares of 5 um, 1 um apart, and a GatPoly bar of
+# 2 by 5 um beside them, spaced by the 1.1 um that each needs from the
+# other. That fills 55% of the free area with Activ and 11% with GatPoly.
+# The cells and SRAMs leave Activ below its global minimum of 35%, and the
+# free area outside them is only about 11% of the die, so the tile favours
+# Activ. GatPoly has 15.4% from the cells alone against its minimum of 15%.
 keep_out = outlines.sized(um(1.5))
 for layer, datatype in ((1, 0), (5, 0), (6, 0), (31, 0), (32, 0), (26, 0), (46, 21), (1, 23), (5, 23)):
     index = layout.find_layer(layer, datatype)
     if index is not None:
         keep_out += db.Region(top.shapes(index)).sized(um(1.1))
-remaining = fill("Activ", chip - keep_out, 11.2, 6.0, [(1, 0.0, 0.5, 5.0, 5.5), (5, 6.1, 0.5, 10.1, 5.5)])
+remaining = fill("Activ", chip - keep_out, 15.2, 6.0,
+                 [(1, 0.0, 0.5, 5.0, 5.5), (1, 6.0, 0.5, 11.0, 5.5), (5, 12.1, 0.5, 14.1, 5.5)])
 
 # Strips too narrow for that tile take Activ squares alone, 1 um from their
 # tile edge sideways and 1.1 um above and below, which keeps them clear of
@@ -89,17 +92,22 @@ remaining = fill("Activ", chip - keep_out, 11.2, 6.0, [(1, 0.0, 0.5, 5.0, 5.5), 
 fill("Activ_only", remaining, 7.0, 7.2, [(1, 1.0, 1.1, 6.0, 6.1)])
 
 # METALS
-# Bars of 5 by 2 um, 1.2 um apart, kept 1.5 um (Metal1, Metal2) or 2 um
-# from the layer's own shapes. The SRAMs take Metal1 to Metal4 whole, so
-# their outlines stand for their shapes there.
-metals = [("Metal1", 8, 1.5), ("Metal2", 10, 1.5), ("Metal3", 30, 2.0), ("Metal4", 50, 2.0), ("Metal5", 67, 2.0)]
-for name, layer, distance in metals:
+# Bars of 5 by 2 um, 1 um apart, then squares of 1 um in what the bars
+# leave. Both keep 0.5 um from the layer's own shapes, just over the 0.42 um
+# that the rules ask. Wider keep-outs leave the routed core under its 25%
+# window minimum, because most gaps between routes are narrower than a bar
+# with its margins. The bars fill 56% of open ground, which keeps a window
+# with little metal of its own under the 75% maximum. The SRAMs take Metal1
+# to Metal4 whole, so their outlines stand for their shapes there.
+trans = shapes_of(26, 0).sized(um(1.0))  # the TRANS layer keeps 1 um from metal fill
+for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     if layer == 67:
         keep_out = shapes_of(layer, 0) + shapes_of(layer, 2)
     else:
         keep_out = shapes_of(layer, 0, macros) + shapes_of(layer, 2, macros) + macro_outlines
-    keep_out = (keep_out + shapes_of(layer, 23) + shapes_of(160, 0)).sized(um(distance))
-    fill(name, chip - keep_out, 6.2, 3.2, [(layer, 0.6, 0.6, 5.6, 2.6)])
+    keep_out = (keep_out + shapes_of(layer, 23) + shapes_of(160, 0)).sized(um(0.5)) + trans
+    remaining = fill(name, chip - keep_out, 6.0, 3.0, [(layer, 0.5, 0.5, 5.5, 2.5)])
+    fill(name + "_small", remaining, 1.5, 1.5, [(layer, 0.25, 0.25, 1.25, 1.25)])
 
 # TOP METALS
 # Squares of 10 um, 3 um from the grid, the ring and the pads.

@@ -9,7 +9,7 @@ lef_files = [
     os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef"),
     os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
     os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
-    os.path.join("flow", "bondpad_70x70.lef"),
+    os.path.abspath(os.path.join("flow", "bondpad_70x70.lef")),
 ]
 
 options = pya.LoadLayoutOptions()

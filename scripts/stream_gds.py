@@ -9,12 +9,15 @@ references = os.path.join(kit, "libs.ref")
 srams = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
 # The kit has no abstract of its bond pad, so the flow reads its own. The
-# layout is made from the kit's own PCell.
+# layout is made from the kit's own PCell. The DEF reader looks for a
+# relative LEF path in the DEF's folder and, failing that, places a dummy
+# macro with a warning only, which put each mirrored bond pad over its I/O
+# cell. The path is therefore made absolute.
 lef_files = [
     os.path.join(references, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
     os.path.join(references, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(references, "sg13g2_io", "lef", "sg13g2_io.lef"),
-    os.path.join("flow", "bondpad_70x70.lef"),
+    os.path.abspath(os.path.join("flow", "bondpad_70x70.lef")),
 ] + [os.path.join(references, "sg13g2_sram", "lef", name + ".lef") for name in srams]
 
 gds_files = [
