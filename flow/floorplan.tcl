@@ -140,7 +140,66 @@ foreach inst [$block getInsts] {
     lappend pad_names [$inst getName]
   }
 }
+
+# The bond pad stands 5 um off its cell, and a bridge as wide as the pad
+# joins the two. Abutted, only the cell's 3 um pad strip would lie between
+# the bond pad and the cell, under the 7 um exit length that Pad.fR asks on
+# each layer of the stack. Bridge and strip give 8 um. The bridge is drawn on
+# Metal3 to Metal5 here, and on TopMetal1 and TopMetal2 by the GDS merge
+# alone, since signal wiring ends on Metal5.
 place_bondpad -bond bondpad_70x70 $pad_names -offset [list 5.0 [expr {-$seal_and_bond / 2}]]
+
+# place_bondpad joins a bond pad to its net and its port only where the two
+# pins touch, so each pad is placed abutted and then moved out.
+set bond_gap [expr {round(5.0 * $dbu)}]
+foreach name $pad_names {
+  set pad_box [[$block findInst $name] getBBox]
+  set bond [$block findInst IO_BOND_$name]
+  set bond_box [$bond getBBox]
+  lassign [list [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]] x0 y0 x1 y1
+  if {$y1 <= [$pad_box yMin]} {
+    lassign [list 0 [expr {-$bond_gap}]] dx dy
+    set bridge [list $x0 [expr {$y1 - $bond_gap}] $x1 $y1]
+  } elseif {$y0 >= [$pad_box yMax]} {
+    lassign [list 0 $bond_gap] dx dy
+    set bridge [list $x0 $y0 $x1 [expr {$y0 + $bond_gap}]]
+  } elseif {$x1 <= [$pad_box xMin]} {
+    lassign [list [expr {-$bond_gap}] 0] dx dy
+    set bridge [list [expr {$x1 - $bond_gap}] $y0 $x1 $y1]
+  } else {
+    lassign [list $bond_gap 0] dx dy
+    set bridge [list $x0 $y0 [expr {$x0 + $bond_gap}] $y1]
+  }
+  set status [$bond getPlacementStatus]
+  $bond setPlacementStatus PLACED
+  lassign [$bond getLocation] x y
+  $bond setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $bond setPlacementStatus $status
+
+  set net [[$bond findITerm pad] getNet]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+      lassign [lindex $boxes 0] layer bx0 by0 bx1 by1
+      if {$bx0 < $x0 || $by0 < $y0 || $bx1 > $x1 || $by1 > $y1} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer bx0 by0 bx1 by1
+        odb::dbBox_create $pin $layer [expr {$bx0 + $dx}] [expr {$by0 + $dy}] [expr {$bx1 + $dx}] [expr {$by1 + $dy}]
+      }
+      $pin setPlacementStatus $status
+    }
+  }
+
+  set swire [odb::dbSWire_create $net FIXED]
+  foreach layer {Metal3 Metal4 Metal5} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$bridge IOWIRE
+  }
+}
 
 # PORT PINS
 # Each port's pin lands on the top layer of its bond pad. Signal routing

@@ -269,16 +269,29 @@ foreach side {north south} {
         continue
       }
 
-      # First free position in this half of the pad
+      # First free position in this half of the pad. The inner rail falls
+      # back to the west half, because at a corner pad the ring's TopMetal1
+      # side can leave no room in the east half.
       set step [expr {round(2.0 * $dbu)}]
-      set first [expr {$half == "west" ? [$box xMin] + round(6.0 * $dbu) : ([$box xMin] + [$box xMax]) / 2 + round(2.0 * $dbu)}]
-      set last [expr {$half == "west" ? ([$box xMin] + [$box xMax]) / 2 - round(2.0 * $dbu) - $link_width : [$box xMax] - round(6.0 * $dbu) - $link_width}]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set west_range [list [expr {[$box xMin] + round(6.0 * $dbu)}] [expr {$middle - round(2.0 * $dbu) - $link_width}]]
+      set east_range [list [expr {$middle + round(2.0 * $dbu)}] [expr {[$box xMax] - round(6.0 * $dbu) - $link_width}]]
+      set candidates {}
+      foreach range [expr {$half == "west" ? [list $west_range] : [list $east_range $west_range]}] {
+        for {set x [lindex $range 0]} {$x <= [lindex $range 1]} {incr x $step} {
+          lappend candidates $x
+        }
+      }
+
       set placed 0
-      for {set x $first} {$x <= $last && !$placed} {incr x $step} {
+      foreach x $candidates {
         set top2_box [list $x [lindex $top2_span 0] [expr {$x + $link_width}] [lindex $top2_span 1]]
         set top1_box [list $x [lindex $top1_span 0] [expr {$x + $link_width}] [lindex $top1_span 1]]
         set others2 [lmap item $obstacles(TopMetal2) {if {[lindex $item 0] == $net_name} continue; lrange $item 1 end}]
-        set others1 [lmap item $obstacles(TopMetal1) {if {[lindex $item 0] == $net_name} continue; lrange $item 1 end}]
+        # TopMetal1 of the same net counts too. A link laid over a strap end
+        # stacks its TopVia2 array on pdngen's at another offset (TV2.b), and
+        # one that stops short of a strap or the ring breaks TM1.b.
+        set others1 [lmap item $obstacles(TopMetal1) {lrange $item 1 end}]
         if {[overlaps $top2_box $others2 $top2_spacing]} {
           continue
         }
@@ -297,6 +310,10 @@ foreach side {north south} {
         }
         set placed 1
         incr links
+        break
+      }
+      if {!$placed} {
+        utl::warn FLW 22 "no room for the $net_name link of [$inst getName]"
       }
     }
   }

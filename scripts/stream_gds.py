@@ -70,5 +70,41 @@ if empty:
     print("cells without layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)
 
+# BOND PAD BRIDGES
+# The database bridges the 5 um between each bond pad and its I/O cell on
+# Metal3 to Metal5 only, since signal wiring ends on Metal5. TopMetal1 and
+# TopMetal2 get the same bridge here, because the exit length of Pad.fR
+# counts on every layer of the bond pad.
+bond_boxes = []
+cell_boxes = []
+for instance in top.each_inst():
+    name = layout.cell(instance.cell_index).name
+    if name == "bondpad_70x70":
+        bond_boxes.append(instance.bbox())
+    elif name.startswith("sg13g2_IOPad"):
+        cell_boxes.append(instance.bbox())
+
+reach = int(round(10.0 / layout.dbu))
+bridges = []
+for bond in bond_boxes:
+    for cell in cell_boxes:
+        if cell.left <= bond.left and bond.right <= cell.right:
+            if 0 < cell.bottom - bond.top <= reach:
+                bridges.append(db.Box(bond.left, bond.top, bond.right, cell.bottom))
+            elif 0 < bond.bottom - cell.top <= reach:
+                bridges.append(db.Box(bond.left, cell.top, bond.right, bond.bottom))
+        elif cell.bottom <= bond.bottom and bond.top <= cell.top:
+            if 0 < cell.left - bond.right <= reach:
+                bridges.append(db.Box(bond.right, bond.bottom, cell.left, bond.top))
+            elif 0 < bond.left - cell.right <= reach:
+                bridges.append(db.Box(cell.right, bond.bottom, bond.left, bond.top))
+if len(bridges) != len(bond_boxes):
+    print("found %d bond pad bridges for %d bond pads" % (len(bridges), len(bond_boxes)))
+    sys.exit(1)
+for layer in (126, 134):
+    shapes = top.shapes(layout.layer(layer, 0))
+    for bridge in bridges:
+        shapes.insert(bridge)
+
 layout.write(output)  # noqa: F821 (given with -rd)
 print("streamed %s with %d cells" % (output, layout.cells()))  # noqa: F821
