@@ -557,8 +557,28 @@ check "routing layers" {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[llength [$net getSWires]]} {
-      lappend stray "[$net getName] has supply wiring"
+    # A signal net's only special wires are the bridges from its bond pad to
+    # its I/O cell, on Metal5 at most.
+    set bond_boxes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] == "bondpad_70x70"} {
+        lappend bond_boxes [[$iterm getInst] getBBox]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        set touches 0
+        foreach box $bond_boxes {
+          if {[$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin] && \
+              [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+            set touches 1
+          }
+        }
+        if {[$shape isVia] || !$touches || [[$shape getTechLayer] getRoutingLevel] > 5} {
+          lappend stray "[$net getName] has special wiring away from its bond pad"
+          break
+        }
+      }
     }
     set wire [$net getWire]
     if {$wire != "NULL"} {
