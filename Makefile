@@ -124,9 +124,11 @@ ci: test-model test check-floorplan early
 
 # Every stage to GDS, the sign-off command, then the project's own checks.
 # Each step runs even when an earlier check failed, and the target fails if any did.
+# The sign-off run records its figures in runs/signoff.csv, which is committed
+# with the results.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	for check in netlist-sims power-figures gating-check ir-budget; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work against the requirements, and
 reviewed again after the first fixes. Every finding below was shown with a
 failing case, and the plan and the interface specification carry its fix.
-R1 to R11 are from the first review and R12 to R17 from the second. The
-results are those of the testbench and its RTL assertions at commit 2b19fe7
-(``signoff run --only lock,design,bench,coverage,mutants``); rows that rest on
-sign-off timing, crossings or netlist runs wait for the first full pass.
+R1 to R11 are from the first review and R12 to R17 from the second. Results
+on RTL are those of the testbench and its RTL assertions in the first full
+sign-off run (run ``release``, commit 089808c), which passed the bench, coverage
+and mutant checks. Results on the layout come from the same run's timing,
+crossings and gate-level checks and from the project's own netlist scripts.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,8 @@ sign-off timing, crossings or netlist runs wait for the first full pass.
      - medium
      - Egress sends every byte at and past the bytes used as zero.
      - flush run on RTL and on the netlist from random and all-ones starts
-     - pass on RTL; netlist runs not yet made
+     - pass on RTL; pass on the synthesized and final netlists from three
+       random starts and all ones (gatesim, 22 of 22)
    * - R6
      - BIST started while the host holds credits
      - Both halves free, the host holds 32 credits, BIST starts and a record
@@ -91,7 +93,9 @@ sign-off timing, crossings or netlist runs wait for the first full pass.
      - BIST runs one macro at a time, selected by a mask.
      - bist run, power scripts on the BIST activity, final-netlist BIST
        simulation of all ten macros
-     - bist run passes on RTL; power and netlist BIST not yet run
+     - bist run passes on RTL; BIST core power is 80.6% of full load (22.090
+       against 27.396 mW) on the final netlist with extracted parasitics, and
+       all ten macros pass in the final-netlist simulation
    * - R9
      - Two-word FIFO reads break the Gray pointer
      - A read of two words moves one Gray pointer from 0 to 2, so the
@@ -101,7 +105,7 @@ sign-off timing, crossings or netlist runs wait for the first full pass.
        cycle at most.
      - RTL assertion of one Gray step a cycle, backlog run, sign-off
        clock-domain crossing check
-     - pass on RTL; crossings check not yet run
+     - pass on RTL; crossings check passes (12 of 12) on the final netlist
    * - R10
      - ``ingress_credit`` output budget
      - Slow corner, gated and balanced clock: 5.02 ns with derates against
@@ -110,7 +114,9 @@ sign-off timing, crossings or netlist runs wait for the first full pass.
      - The credit register is clocked ahead of the ingress root gate and its
        pad sits next to ``ingress_clk``.
      - sign-off timing, output budget and setup at the slow corner
-     - not yet run
+     - met: ``ingress_credit`` arrives 4.266 ns after the ``ingress_clk``
+       pin edge at the slow corner, 0.434 ns inside its budget, with the
+       register clocked at 0.728 ns
    * - R11
      - Macro input hold on a balanced tree
      - Every one of the 1,250 macro inputs misses its 1.0 ns hold by about
@@ -120,7 +126,9 @@ sign-off timing, crossings or netlist runs wait for the first full pass.
        read registers.
      - sign-off timing, hold at both corners, hold buffer count in the run
        record
-     - not yet run
+     - met on every macro input at every corner. The SRAM clock pins lead
+       their registers by 0.85 to 1.19 ns at the slow corner, and the tree
+       stage inserted 467 hold buffers
    * - R12
      - Credits counted twice at the egress restart
      - A core reset while egress credits are in flight. The write channel
@@ -141,7 +149,7 @@ sign-off timing, crossings or netlist runs wait for the first full pass.
        applied there synchronously.
      - resets run, each reset alone in mid-traffic, sign-off clock-domain
        crossing check
-     - pass on RTL; crossings check not yet run
+     - pass on RTL; crossings check passes (12 of 12) on the final netlist
    * - R14
      - Payload decoded as a frame after a ring reset
      - A ring reset in mid-frame. After release the rest of the frame's data

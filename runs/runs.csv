@@ -17,3 +17,8 @@ global_route_r1,6e2e41d with the new route repair,global route,-0.198,-0.198,-2.
 cts_r2,between 6e2e41d and dd566e4,clock tree,0.072,0.000,0.025,,,534034,clock_tree_rework.rst
 cts_r3,dd566e4,clock tree,0.052,0.000,0.025,,,527450,clock_tree_rework.rst
 global_route_r3,dd566e4,global route,-0.017,-0.017,-0.027,0,,,clock_tree_rework.rst
+signoff_r1,6e2e41d tree with later constraints,sign-off rehearsal,-0.948,,-1.397,0,,556750,signoff_rehearsal.rst
+cts_release,667777f,clock tree,0.130,0.000,-0.088,,,530061,full_signoff.rst
+global_route_release,667777f,global route,0.041,0.000,-0.196,0,,,full_signoff.rst
+route_release,667777f,detailed route,,,,0,0,560045,full_signoff.rst
+signoff_release,089808c,sign-off,-0.336,,-0.418,0,911,560045,full_signoff.rst

@@ -27,11 +27,11 @@ view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")
 
 # ROUTED LAYERS
-# Signal wiring on Metal2 to Metal5 over the cell and macro outlines, with
-# the top metals of the supply grid drawn as frames only, so that the
-# routing under them stays visible at 800 pixels.
+# Signal wiring on Metal2 to Metal5, with the top metals of the supply grid
+# drawn as frames only, so that the routing under them stays visible at 800
+# pixels. Cell outlines are left out, because the outlines of about 170,000
+# fill cells turn the whole core grey.
 filled = {
-    "OUTLINE": 0x808080,
     "Metal2": 0x4070c0,
     "Metal3": 0x40a060,
     "Metal4": 0xc08030,
@@ -48,12 +48,12 @@ while not iterator.at_end():
     info = layout.get_info(properties.layer_index())
     name = info.name
     # Pin and label purposes of a layer are left out.
-    plain = info.datatype == 0 or name == "OUTLINE"
+    plain = info.datatype == 0
     properties.visible = plain and (name in filled or name in framed)
     if name in filled:
         properties.fill_color = filled[name]
         properties.frame_color = filled[name]
-        properties.dither_pattern = 1 if name == "OUTLINE" else 0
+        properties.dither_pattern = 0
     elif name in framed:
         properties.frame_color = framed[name]
         properties.dither_pattern = 1

@@ -7,61 +7,84 @@ filemark and access point in a table staged in two 512x32 macros, and streams ea
 ECC and write-channel chip at 400 MB/s. A 25 MHz register ring carries control, status and memory BIST. The chip
 has 94 pads and ten SRAM macros.
 
-![Placed chip](doc/images/genet_fmt_placed.png)
+![Routed chip](doc/images/genet_fmt_routed.png)
 
-*Placed chip (commit 335b155, run `place_egress_latency`): pads on all four edges, the north macro row, the
-spine of four banks and the south row, the TopMetal1 and TopMetal2 grid; grey dots are standard cells.*
+*Routed chip from the first full sign-off run (commit 089808c, run `release`): signal wiring on Metal2 (blue),
+Metal3 (green), Metal4 (orange) and Metal5 (purple), the TopMetal1 and TopMetal2 supply grid as frames, cell
+outlines left out. The heavy Metal4 and Metal5 bundles at the spine's ends are the nets between the north and
+south channels. The placed floorplan is in `doc/images/genet_fmt_placed.png`.*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are in place
-and pass their checks. The clock tree, routing and GDS stages exist but do not close timing yet
-(run record *First clock tree and global route*), and the full sign-off run has not been made. Power, IR and gating figures below
-are estimates from placement parasitics and typical-corner SRAM models; the sign-off figures replace them.
+The design is **not signed off**. The first full `make signoff` ran to the end from a fresh clone of commit
+667777f on the frozen RTL, with the GDS scripts of commit 089808c (run record *First full sign-off run*). Its
+verdict is SIGNOFF FAIL: 23 checks pass, and antenna, drc, slack, clocks, electrical and record fail. `lock` had
+nothing to compare in the clone and passes in the project's checkout. Every open miss stands in
+`signoff/pending` with its figure. The record miss is closed by the committed `runs/signoff.csv`.
+
+- **RTL freeze**: the RTL is frozen at commit 16add48 (run record *RTL freeze and outline*). A later RTL change
+  needs a failing test, a report or a review row that calls for it.
+- **Outline**: the placed area of the frozen RTL, 2.714 mm2 with the macros, gives at 52% a core of
+  2284.32 x 2283.12 um and a die of 2994.72 um square.
+- Figures below come from run `release` unless another run is named. Timing is sign-off's, per mode and
+  corner with extracted parasitics and 5% derates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 100 MHz, all three modes, slow and fast corners | placed, ideal clocks, slow corner: func +0.58 ns, shift +6.14 ns, bist +0.58 ns, TNS 0 in each; flow SDC +0.026 ns | `make mode-timing`, commit 6a140c0; run `place_egress_latency` |
-| clock after the tree | as above | slow setup -0.81 ns (TNS -375 ns), hold -0.012 ns; -5.2 ns at global route | commit 2a7c54c, runs `cts_gates_at_sinks` and `global_route_second` |
-| egress rate | at least 400 MB/s | 400.00 MB/s | bench `workload`, RTL, commit 2b19fe7 |
-| packer rate | LANES x 100 MHz | 800 MB/s (LANES = 8) | bench `backlog`, RTL, commit 2b19fe7 |
-| size | about 29,000 instances | 22,532 placed core cells, 10 macros, 94 pads | run `place_egress_latency` |
-| core utilization | 52% | 51.0% | run `place_egress_latency` |
-| flops behind a clock gate | at least 95% | 98.1% | synthesis, commit cf3b6ab; `scripts/gating_check` on the clock-tree database |
-| scan | 32 chains, each shifts | 32 chains of 119 to 236 flops shift in and out | `scripts/scan_shift_sim` on the placed netlist |
-| idle power | at most 15% of full load | 7.0% (estimate) | `scripts/power_figures` on a clock-tree database, placement parasitics |
-| quarter-load power | at most 40% of full load | 33.3% (estimate) | as above |
-| BIST power | no more than full load | 70.1% of full load (estimate) | as above |
-| static IR drop | at most 1.6% per rail at full load | VDD 0.30%, VSS 0.47% (estimate) | `scripts/ir_budget`, as above; sign-off not run |
-| SRAM enables | only on accessed cycles | none unaccessed on all ten macros | `scripts/gating_check`, workload and bist runs |
-| BIST | all ten macros pass in a final-netlist simulation | all ten pass on the placed netlist (184,326 cycles), not yet on a final one | `scripts/bist_netlist_sim`; bench `bist` on RTL |
-| coverage | 90% of lines and branches | passes | commit 2b19fe7 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, 16 of 20 | commit 2b19fe7, run record *Testbench checks for the mutant survivors* |
-| DRC, LVS | clean | not run | |
+| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup misses by 0.336 ns on 4 root gate enables (func, bist, slow); hold misses by up to 0.065 ns at 4 endpoints (two scan inputs, `ingress_valid`'s capture register, a clock gate enable); removal misses by 0.261 ns at one register; every other group met | `signoff run`, slack |
+| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | output setup misses by 0.110 ns at `egress_first`; scan output hold by 0.418 ns (shift, fast, 6 pads); `ingress_credit` met | slack, output_setup, output_hold |
+| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.573 ns (3 of 60 clk registers); slew 188 ps at 2 of 4,436 pins | clocks |
+| egress rate | at least 400 MB/s | 400.00 MB/s | bench `workload`, RTL |
+| packer rate | LANES x 100 MHz | 800 MB/s (LANES = 8) | bench `backlog`, RTL |
+| size | about 29,000 instances | 27,748 core cells, 10 macros, 94 pads | final database |
+| core utilization | 52% at the outline | 52.0% placed, 54.3% routed (tree, repairs and diodes) | placement and final database |
+| flops behind a clock gate | at least 95% | 98.0% (4,349 of 4,436 flops, 139 gates) | `scripts/gating_check`, final database |
+| scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 26 of clk (119 to 120 flops), 5 of ingress_clk (235 to 236), 1 of ring_clk (153) | `scripts/scan_shift_sim`, final netlist |
+| idle power | at most 15% of full load | 8.4% (1.756 of 20.835 mW standard-cell power) | `scripts/power_figures`, final netlist and parasitics |
+| quarter-load power | at most 40% of full load | 34.5% (9.448 of 27.396 mW core power) | as above |
+| BIST power | no more than full load | 80.6% of full-load core power (22.090 mW, of which 14.972 mW in the macros) | as above |
+| static IR drop | at most 1.6% per rail | 0.18% (2.17 mV) worst rail, fed at the supply pads; own estimate 0.39% on VDD and 0.35% on VSS with sources on the pad links (`scripts/ir_budget`) | `signoff run`, ir |
+| SRAM enables | only on accessed cycles | no enabled cycle without an access on any of the ten macros, functional and BIST ports | `scripts/gating_check` |
+| BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported | `scripts/bist_netlist_sim`, final netlist |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20 | mutants |
+| DRC | clean | 911 markers in three classes: TopVia2 spacing at the pad links (TV2.b, 400), bond pad exit metal (Pad.fR, 94 to 112 a layer), TopMetal1 spacing (TM1.b, 3); density, front-end, wells and the other decks clean. All three classes were cleared after the run (commit f3f4d97) in a DRC-only run whose rule group 0 did not finish; no full run has used the fix yet | drc |
+| LVS | clean | 25 of 25 items pass | lvs |
+| antenna | clean | 1 net at ratio 272 (at most 200) | antenna |
+| electrical | Liberty's slew and capacitance | 8 pins over slew, 11 over capacitance (slow corner) | electrical |
 
 Closed:
 
-- Specification (*Genet-FMT plan* and *Genet-FMT interface*), the *Design review* table and the Python
-  reference model with its hand-worked cases.
-- RTL of every unit, the self-checking testbench (11 runs, all passing in about 5 s), coverage.
-- Constraints for `func`, `shift` and `bist`; synthesis; floorplan, pad ring, power grid, scan chains and
-  placement; the early sign-off of the placed database (lock, sdc, constrained, exceptions).
+- Specification (*Genet-FMT plan*, *Genet-FMT interface*, *Genet-FMT integration notes*), the *Design review*
+  table with each row's covering test or run, and the Python reference model with its hand-worked cases.
+- RTL of every unit, frozen; the self-checking testbench (11 runs), coverage and mutants at their bars.
+- Constraints for `func`, `shift` and `bist` with port budgets from the clock pins; the flow SDC.
+- Synthesis, floorplan at the frozen outline, pad ring with bond pads, power grid, 32 scan chains, placement,
+  the clock tree with root gates, SRAM branches 1 ns ahead and the credit register off the tree, global and
+  detailed routing with no overflow and no routing violation, antenna repair, fill cells, final views, the GDS
+  with the kit's seal ring and tiled fill.
+- Sign-off checks that pass: size, design, structure, placement, equiv, rtl, crossings, bench, coverage, mutants, gatesim, grid, parasitics, corners, constrained, exceptions, sdc, power, ir, macros, routing, lvs and goals.
 
-Open (also in `signoff/pending`):
+Open (each in `signoff/pending` with its figure):
 
-- Mutants: 25 of 30 caught in the general draw, against 26 needed. The five survivors change nothing at the
-  pins that the specification fixes (a clock enable that only costs power, a redundant term, a release one or
-  two cycles later); the run record *Testbench checks for the mutant survivors* gives each one's reason.
-- Clock tree: with the root gates at their sinks, clk insertion is 4.0 ns and slow setup is -0.81 ns on the scan
-  enable and two gate enables, hold is within 12 ps, and clock slew (up to 1.1 ns) is far over the 150 ps limit.
-  With global-route parasitics the root gates' enables miss by up to 4.0 ns (slow setup -5.2 ns), and the repair
-  stops with GRT-0229 (run record *First clock tree and global route*).
-- Routing to the end, extraction, GDS with seal ring and fill, and every sign-off check that needs them
-  (timing in each mode, power, IR drop, DRC, LVS, equivalence, crossings, gate-level runs).
-- The supply pads: no link from the core ring lands on a VDD pad itself (the nearest are 68 to 177 um away on
-  the pad ring's supply bus), which the IR estimate does not count.
-- The size is about 22% under the planned 29,000 instances at the largest accepted lane count
-  (run record *Trial synthesis and the lane count*).
+- **Timing** (slack): setup misses by 0.336 ns at 4 root gate enables, on the core reset level that every gate
+  enable takes; `egress_first` misses its output setup by 0.110 ns; one reset removal misses by 0.261 ns and
+  four hold checks by up to 0.065 ns at the fast corner; the scan outputs of the ingress and ring chains miss
+  their hold at the `egress_data` pads by up to 0.418 ns in shift mode.
+- **Clocks**: three clk port registers sit 0.573 ns from the mean arrival (limit 0.5 ns), and two clock pins
+  see 188 ps of slew at the typical corner (limit 150 ps).
+- **Electrical**: 8 pins over Liberty's slew limit and 11 over its capacitance limit at the slow corner, on
+  nets that detour round the spine.
+- **Antenna**: one net (ratio 272 against 200) left after three repair rounds.
+- **DRC**: 911 markers in three classes at the pad ring (TopVia2 and TopMetal1 spacing at the supply pad
+  links, bond pad exit metal). The fix landed after the run (run record *First DRC pass on the routed chip*)
+  and passed a DRC-only sign-off run on a rebuilt layout of an earlier routing, but no full run has used it.
+- **Record** (closed after the run): the full run compared its figures with a `runs/signoff.csv` that a
+  partial recording had just written, and five figures were missing. `runs/signoff.csv` now holds all of
+  them, and `make signoff` records each run.
+- The next step is a scripted ECO on the routed database for the reset term into the root gates, the scan
+  output delays, the long nets and the last antenna, and a branch of its own for the port registers in the
+  clock tree balancing. The run record *First full sign-off run* gives each cause.
 
 ## Layout of the repository
 
@@ -80,7 +103,7 @@ Open (also in `signoff/pending`):
 
 ## Tools
 
-The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, KLayout, Python 3 and the IHP SG13G2 kit in
+The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 `$PDK_ROOT`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 ## Use
@@ -90,14 +113,14 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, KLayout, Python
 | `make synth` | synthesis into `build/synth/genet_fmt.v` |
 | `make place` | floorplan, power grid, scan and placement into `build/pnr/3_place.odb` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
-| `make test` | `signoff run --only lock,design,bench,mutants` |
+| `make test` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed database |
 | `make vectors` | regenerates the bench's replay stream from the model |
 | `make mode-timing` | placed timing of each sign-off mode |
-| `make cts route gds` | clock tree, routing, final views and the GDS |
+| `make cts route finish gds` | clock tree, routing, final views and the GDS with seal ring and fill |
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
-| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | every stage to GDS, then `signoff run` (every check, all modes and corners) and the project's own checks; about 3 h at 8 threads |
 
 The test command, which CI runs, is:
 
