@@ -418,9 +418,7 @@ dict for {gate members} $gate_macros {
 # A tap beside the egress_clk pad takes the forwarded clock's place on the
 # tree. It drives the pad through one buffer and each group of eight pad
 # registers, in pad order, through another, so that every egress output
-# and the forwarded clock leave the same net through a leaf of equal depth.
-# The forwarded clock's leaf is the nearest, so no register launches ahead
-# of it and the outputs keep their hold time at the egress_clk pin.
+# and the forwarded clock leave the same net.
 set forward_pin [[$block findInst u_pad_egress_clk] findITerm c2p]
 set forward_net [$forward_pin getNet]
 set placed {}
@@ -444,6 +442,7 @@ set placed [lsort -real -index 3 [lmap item $placed {
   list $iterm $x $y [expr {atan2($y - $centre_y, $x - $centre_x)}]
 }]]
 set egress_leaves 0
+set egress_leaf_pins {}
 for {set first 0} {$first < [llength $placed]} {incr first 8} {
   set group [lrange $placed $first [expr {$first + 7}]]
   set sum_x 0.0
@@ -455,10 +454,22 @@ for {set first 0} {$first < [llength $placed]} {incr first 8} {
     set sum_y [expr {$sum_y + $y}]
   }
   lassign [free_point [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] 5.0] x y
-  add_buffer sg13g2_buf_8 [$tap_net getName] [lmap item $group {[lindex $item 0] getName}] \
-    [list [microns $x] [microns $y]] clock_egress_leaf
+  lappend egress_leaf_pins [[add_buffer sg13g2_buf_8 [$tap_net getName] \
+    [lmap item $group {[lindex $item 0] getName}] [list [microns $x] [microns $y]] clock_egress_leaf] getName]/A
   incr egress_leaves
 }
+
+# The leaves hang two stages below the tap, so that the forwarded clock
+# leaves its pad about 0.1 ns (fast) to 0.25 ns (slow) ahead of the data.
+# The output pad rises 0.34 ns slower than it falls into the board load at
+# the fast corner, and without the lead a falling bit behind a rising
+# forwarded clock missed output hold by 0.014 ns in run close.
+lassign [pin_location $forward_pin] x y
+lassign [free_point $x $y 5.0] x y
+set egress_lag [add_buffer sg13g2_buf_16 [$tap_net getName] $egress_leaf_pins \
+  [list [microns $x] [microns $y]] clock_egress_lag]
+add_buffer sg13g2_buf_8 [$tap_net getName] [list [$egress_lag getName]/A] \
+  [list [microns $x] [microns $y]] clock_egress_lag
 puts "egress branch: [llength $pad_registers] pad registers on $egress_leaves leaves and the forwarded clock"
 
 estimate_parasitics -placement
@@ -767,9 +778,8 @@ foreach macro $macros {
   set branch_kind(clk\ $macro_name($macro)\ sram) sram
 }
 
-# The egress branch starts at its tap. The forwarded clock's leaf drives
-# only the pad input, so it leaves a little ahead of the registers, which
-# the egress outputs' hold time at the egress_clk pin needs.
+# The egress branch starts at its tap and is balanced on its registers, so
+# the forwarded clock keeps the lead of the two stages above the leaves.
 set egress_sinks [lmap register $pad_registers {string cat [$register getName] /CLK}]
 dict set branches "clk egress" [list [[$egress_tap findITerm A] getNet] [list [$egress_tap getName]/A] $egress_sinks]
 set branch_group(clk\ egress) "clk egress"

@@ -41,6 +41,34 @@ proc report_timing_stage {name} {
     -fields {slew cap fanout} -digits 3 > $report_dir/${name}_hold.rpt
 }
 
+# Half the perimeter of a net's pins, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # DANGLING BUFFERS
 # Where the tree stage moved a port register twice, the first buffer that
 # it gave the register drives nothing. The detailed router stops on its
@@ -125,7 +153,43 @@ if {$resume == ""} {
   # hour. The tree's leaves are short, so placement estimates judge them
   # closely. What is left is repaired on extracted parasitics in the ECO.
   estimate_parasitics -placement
+  set buffer_masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set buffer_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
   repair_timing -hold -hold_margin 0.1
+
+  # Hold repair resizes a buffer into a delay cell where that suits the
+  # path, also where the buffer drives a net across the die. In run close
+  # nine such delay cells drove bank write data over 0.9 to 1.5 mm and broke
+  # the capacitance limit by up to 92 fF. Each gets its buffer back, with
+  # the delay cell moved in front of it onto the short input net.
+  set restored {}
+  dict for {name master} $buffer_masters {
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[output_of $inst] getNet]
+    if {$net == "NULL" || [net_span $net] < 200.0} {
+      continue
+    }
+    lappend restored $name [[$inst getMaster] getName]
+    replace_cell $name $master
+  }
+
+  # The resizer needs its estimates again after the swap (EST-0104).
+  estimate_parasitics -placement
+  set units [$block getDbUnitsPerMicron]
+  foreach {name delay_master} $restored {
+    set box [[$block findInst $name] getBBox]
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $name/A] \
+      -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
+      -buffer_name hold_input_ -net_name hold_input_net_
+  }
+  puts "long-net drivers given their buffers back after hold repair: [expr {[llength $restored] / 2}]"
 
   # The router has no routes of the new nets, and an incremental session
   # crashed on them in legalization (GRouteDbCbk::instItermsDirty), so the
