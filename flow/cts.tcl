@@ -1255,10 +1255,46 @@ foreach line [corner_slacks] {
 }
 close $report
 
-write_db $build_dir/4_cts.odb
-
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/4_cts_hold.rpt
 report_design_area
+
+# BUFFERS WITHOUT LOADS
+# A port register moved twice leaves its first buffer driving nothing. The
+# buffers go here, after the last timing, because the resizer of the route
+# stage stopped on the parasitics of nets destroyed in its own session
+# (EST-0104 in repair_design).
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set net [[output_of $inst] getNet]
+    set loads 0
+    if {$net != "NULL"} {
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net != "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+    set found 1
+  }
+}
+puts "buffers without loads: $unloaded removed"
+
+write_db $build_dir/4_cts.odb
