@@ -128,12 +128,12 @@ early: $(PNR)/3_place.odb
 
 ci: test-model test check-floorplan early
 
-# Every stage to GDS, then the sign-off command with the project's own checks
-# beside it. Each check runs even when another failed, and the target fails
+# Every stage to GDS and the hand-off views, then the sign-off command with
+# the project's own checks beside it. Each check runs even when another failed, and the target fails
 # if any did.
 # The sign-off run records its figures in runs/signoff.csv, which is committed
 # with the results.
-signoff: gds
+signoff: gds views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out $(BUILD)/signoff/full & sign_off=$$!; \
 	for check in netlist-sims power-figures gating-check ir-budget; do \
@@ -190,5 +190,80 @@ hold-cells:
 	@mkdir -p $(dir $(HOLD_REPORT))
 	BUILD_DIR=$(PNR) HOLD_REPORT=$(HOLD_REPORT) $(OPENROAD) scripts/hold_cells.tcl -log $(basename $(HOLD_REPORT)).log
 
+# HAND-OFF VIEWS
+# Built from the final database and GDS alone. The LEF, Liberty and SDC
+# views are committed in views/ by views-commit; the GDS, netlists and SPEF
+# are never committed, and views-record prints the sums of the GDS and SPEF.
+VIEWS := $(BUILD)/views
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MODES := func shift bist
+SMALL_VIEWS := genet_fmt.lef $(CORNERS:%=genet_fmt_%.lib) $(MODES:%=genet_fmt_%.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/,$(SMALL_VIEWS) genet_fmt.gds genet_fmt.v genet_fmt_pwr.v $(CORNERS:%=genet_fmt_%.spef))
+SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
+
+STAMP_views := $(PNR)/6_final.odb $(PNR)/6_final.gds flow/views.tcl flow/views_model.tcl $(SDC_ALL)
+$(BUILD)/stamps/views.sha: | $(PNR)/6_final.odb $(PNR)/6_final.gds
+
+.PHONY: views views-readback views-self-test views-commit views-record
+
+views: $(VIEW_FILES)
+
+# Each timing model in a session of its own, with only its corner loaded
+$(VIEW_FILES) &: $(BUILD)/stamps/views.sha
+	@mkdir -p $(VIEWS)
+	rm -f $(VIEW_FILES)
+	cp $(PNR)/6_final.gds $(VIEWS)/genet_fmt.gds
+	BUILD_DIR=$(PNR) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl -log $(VIEWS)/views.log
+	for corner in $(CORNERS); do \
+	  BUILD_DIR=$(PNR) VIEWS_DIR=$(VIEWS) CORNER=$$corner $(OPENROAD) flow/views_model.tcl \
+	    -log $(VIEWS)/model_$$corner.log || exit 1; \
+	done
+
+# Reads what VIEWS holds, so run make views first. SIGNOFF_REPORT names the
+# report.json whose slacks the read-back timing is set beside.
+views-readback:
+	scripts/views_readback $(VIEWS) $(SIGNOFF_REPORT)
+
+# Passes only when the read-back fails on a truncated copy of the LEF
+views-self-test:
+	scripts/views_readback $(VIEWS) --self-test
+
+views-commit: $(VIEW_FILES)
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(SMALL_VIEWS)) views/
+
+views-record: $(VIEW_FILES)
+	@cd $(VIEWS) && for file in genet_fmt.gds $(CORNERS:%=genet_fmt_%.spef); do \
+	  [ -s $$file ] || { echo "FAIL $$file: missing or empty"; exit 1; }; \
+	  printf '%-32s %11s bytes  sha256 %s\n' $$file $$(stat -L -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done
+
+# PINOUT
+# doc/pinout.rst from the final database, the floorplan's pad lists, the mode
+# SDCs and the scan chain report. RUN names the run that made the database.
+# The self-test swaps ring_in and ring_out in a copy of the lists and passes
+# only when the table is refused on exactly those two pads.
+RUN ?=
+IR ?= $(BUILD)/signoff/full/ir
+
+.PHONY: pinout pinout-self-test pad-currents
+
+pinout:
+	BUILD_DIR=$(PNR) PINOUT_RUN="$(RUN)" $(OPENROAD) scripts/pinout.tcl -log $(PNR)/pinout.log
+
+pinout-self-test:
+	@mkdir -p $(BUILD)/pinout_test
+	rm -f $(BUILD)/pinout_test/pinout.rst
+	! BUILD_DIR=$(PNR) PINOUT_RUN=self-test PAD_LISTS=tests/cases/pinout_ring_in_out_swapped.tcl \
+	  PINOUT=$(BUILD)/pinout_test/pinout.rst $(OPENROAD) scripts/pinout.tcl > $(BUILD)/pinout_test/swapped.log 2>&1
+	test "$$(grep -c '^FAIL pad ' $(BUILD)/pinout_test/swapped.log)" = 2
+	grep '^FAIL pad u_pad_ring_in: ' $(BUILD)/pinout_test/swapped.log
+	grep '^FAIL pad u_pad_ring_out: ' $(BUILD)/pinout_test/swapped.log
+	test ! -e $(BUILD)/pinout_test/pinout.rst
+
+# Current of each core supply pad in a sign-off run's static drop analysis
+pad-currents:
+	$(PYTHON) scripts/pad_currents.py --def $(PNR)/6_final.def --ir $(IR)
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/signoff $(BUILD)/views

@@ -107,6 +107,7 @@ Open (each in `signoff/pending` with its figure):
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `scripts/` | the floorplan and scan check, netlist simulations, power, gating and drop scripts, the hold cell report, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `views/` | the committed hand-off views: LEF, Liberty by corner, SDC by mode, written by `make views` |
 | `doc/` | plan, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 
@@ -128,6 +129,10 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make mode-timing` | placed timing of each sign-off mode |
 | `make cts route eco finish gds` | clock tree, routing, the ECO on the routed database, final views and the GDS with seal ring and fill |
 | `make hold-cells` | where the final database's hold delay cells sit, by class of hold path |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into `build/views` from the final database |
+| `make views-readback` | reads every view back and sets its slacks beside the sign-off run's (`SIGNOFF_REPORT=...`) |
+| `make views-commit` | copies the built LEF, Liberty and SDC into `views/` |
+| `make views-record` | size and SHA-256 of the GDS and each SPEF |
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
 | `make signoff` | every stage to GDS, then `signoff run` (every check, all modes and corners) and the project's own checks; about 3 h at 8 threads |
