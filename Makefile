@@ -163,7 +163,7 @@ netlist-sims: scan-sim xcheck-sim bist-sim
 
 # POWER AND GATING
 # Each runs on the final database and netlist unless given others.
-.PHONY: power-figures gating-check ir-budget
+.PHONY: power-figures gating-check ir-budget signoff-ir-summary
 
 power-figures:
 	scripts/power_figures
@@ -173,6 +173,12 @@ gating-check:
 
 ir-budget: power-figures
 	scripts/ir_budget
+
+# Per rail figures of the sign-off ir check, read from a sign-off run's folder.
+SIGNOFF_FULL ?= $(BUILD)/signoff/full
+
+signoff-ir-summary:
+	scripts/signoff_ir_summary $(SIGNOFF_FULL)
 
 netlist-self-tests:
 	scripts/scan_shift_sim $(NETLIST) --self-test
@@ -244,9 +250,8 @@ views-record: $(VIEW_FILES)
 # The self-test swaps ring_in and ring_out in a copy of the lists and passes
 # only when the table is refused on exactly those two pads.
 RUN ?=
-IR ?= $(BUILD)/signoff/full/ir
 
-.PHONY: pinout pinout-self-test pad-currents
+.PHONY: pinout pinout-self-test
 
 pinout:
 	BUILD_DIR=$(PNR) PINOUT_RUN="$(RUN)" $(OPENROAD) scripts/pinout.tcl -log $(PNR)/pinout.log
@@ -260,10 +265,6 @@ pinout-self-test:
 	grep '^FAIL pad u_pad_ring_in: ' $(BUILD)/pinout_test/swapped.log
 	grep '^FAIL pad u_pad_ring_out: ' $(BUILD)/pinout_test/swapped.log
 	test ! -e $(BUILD)/pinout_test/pinout.rst
-
-# Current of each core supply pad in a sign-off run's static drop analysis
-pad-currents:
-	$(PYTHON) scripts/pad_currents.py --def $(PNR)/6_final.def --ir $(IR)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/signoff $(BUILD)/views

@@ -69,8 +69,8 @@ Every supply pad must be bonded. The static drop analysis feeds the core from al
 I/O ring has only two pairs for 38 outputs.
 
 The current of each core supply pad comes from the static drop analysis of run ``close``'s sign-off
-(``make pad-currents`` on its ``ir`` folder). The analysis feeds each net at its four bond pads, so the current that leaves a
-pad is the sum over the grid resistors that cross the pad's outline. It uses the sign-off power of the
+(``make signoff-ir-summary`` on its folder). The analysis feeds each net at its four bond pads, so the current that
+leaves a pad is the sum over the grid resistors that cross the pad's outline. It uses the sign-off power of the
 ``workload`` test at the typical corner, 23.96 mW in the core with the pads' own current left out.
 
 .. list-table::

@@ -4,11 +4,13 @@ set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 set_thread_count 4
 
 # TYPICAL CORNER
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set corner typ_1p20V_25C
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
 }
+puts "POWER corner $corner (I/O cells typ_1p2V_3p3V_25C)"
 
 read_db $database
 read_sdc constraints/func.sdc
@@ -28,10 +30,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "spef"
+  set parasitics "read from $spef"
 } elseif {$routed} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  set parasitics "extracted"
+  set parasitics "extracted (OpenRCX, IHP_rcx_patterns.rules)"
 } else {
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4
