@@ -132,10 +132,12 @@ ci: test-model test check-floorplan early
 # the project's own checks beside it. Each check runs even when another failed, and the target fails
 # if any did.
 # The sign-off run records its figures in runs/signoff.csv, which is committed
-# with the results.
+# with the results. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out $(BUILD)/signoff/full & sign_off=$$!; \
+	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full & sign_off=$$!; \
 	for check in netlist-sims power-figures gating-check ir-budget; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
