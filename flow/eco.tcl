@@ -289,7 +289,13 @@ global_route -start_incremental
 # The two smallest buffers are kept out: on the database of run release five
 # of the buf_1 that repair_design added drove their new routes over the
 # capacitance limit, which its estimate without wires had not seen.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Delay cells are kept out too: they have a buffer's function, and with the
+# two smallest buffers barred the resizer took sg13g2_dlygate4sd3_1 for its
+# fanout buffers. On the scan enable of run final (commit 187937c) three of
+# them drove 0.15 to 0.25 pF, with 1.6 ns of slew, and left 31 slew and 5
+# capacitance pins over Liberty's limits after the ECO. They are allowed
+# again for hold repair, whose delay cells they are.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 set upsized 0
@@ -345,6 +351,7 @@ close $handle
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $hold_margin
 
 # The resizer leaves some endpoints, the removal check of a reset among them
