@@ -135,19 +135,47 @@ proc protect_net {name pins} {
   if {$net == "NULL"} {
     utl::error FLW 73 "antenna net $name is not in the database"
   }
+  set units [$block getDbUnitsPerMicron]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [$iterm getName]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getType] != "CORE"} {
+    set type [[$inst getMaster] getType]
+    if {![$iterm isInputSignal] || $type ni {CORE BLOCK}} {
+      continue
+    }
+    # An SRAM's input pin takes no diode beside it, since its pins lie on
+    # the macro's edge. A pin that breaks the rule gets a buffer at its edge,
+    # so that the long wire ends on the buffer's gate. In run final (commit
+    # c2519ac) bank 7's A_DIN[46] was left at a cumulative ratio of 213
+    # against 200 on Metal3, and the stage stopped.
+    if {$type == "BLOCK"} {
+      if {$pin in $pins && ![dict exists $::protected $pin]} {
+        set load [get_pins -quiet $pin]
+        if {$load == ""} {
+          utl::error FLW 75 "antenna pin $pin is not in the timer's netlist"
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          utl::error FLW 76 "antenna pin $pin has no shape"
+        }
+        insert_buffer -buffer_cell $antenna_buffer -load_pins $load \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_antenna_ -net_name eco_antenna_net_
+        dict set ::protected $pin 1
+        incr ::antenna_buffers
+        incr ::antenna_changes
+      }
       continue
     }
     if {![dict exists $::protected $pin]} {
+      incr ::antenna_changes
       add_diode $iterm
       dict set ::protected $pin 1
     } elseif {$pin in $pins} {
       insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $pin] -location [location_of $inst] \
         -buffer_name eco_antenna_ -net_name eco_antenna_net_
       incr ::antenna_buffers
+      incr ::antenna_changes
     }
   }
 }
@@ -390,19 +418,27 @@ dict for {net pins} $antennas_before {
 place_and_route_changes
 
 # Rerouted nets can break the antenna rule again. Each round protects the
-# nets that check_antennas names, and the stage stops if any are left after
-# three.
+# nets that check_antennas names. The rounds go on while they have something
+# to add (a diode beside a new pin, a buffer in front of a pin that failed
+# with its diode), up to six, and the stage stops if any net is left.
 set antenna_rounds 0
 check_antennas -report_file $report_dir/5_eco_antennas.rpt
 set antennas [antenna_violations $report_dir/5_eco_antennas.rpt]
-while {[dict size $antennas] && $antenna_rounds < 3} {
+while {[dict size $antennas] && $antenna_rounds < 6} {
   incr antenna_rounds
   puts "antenna round $antenna_rounds: [dict size $antennas] nets"
   remove_fillers
   take_snapshot
   global_route -start_incremental
+  set ::antenna_changes 0
   dict for {net pins} $antennas {
     protect_net $net $pins
+  }
+  if {$::antenna_changes == 0} {
+    puts "antenna round $antenna_rounds: nothing left to add"
+    global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+    filler_placement $fill_cells
+    break
   }
   place_and_route_changes
   check_antennas -report_file $report_dir/5_eco_antennas.rpt
