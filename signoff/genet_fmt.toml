@@ -118,3 +118,16 @@ reason = "scan flops and chains are inserted by the place and route flow, with t
 # POWER
 [power]
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/genet_fmt.lef"
+built = "build/views/genet_fmt.lef"
+
+[[rebuilt]]
+committed = "views/genet_fmt_*.lib"
+built = "build/views/genet_fmt_*.lib"
+
+[[rebuilt]]
+committed = "views/genet_fmt_*.sdc"
+built = "build/views/genet_fmt_*.sdc"
