@@ -132,17 +132,22 @@ ci: test-model test check-floorplan early
 # the project's own checks beside it. Each check runs even when another failed, and the target fails
 # if any did.
 # The sign-off run records its figures in runs/signoff.csv, which is committed
-# with the results. SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_FLAGS ?=
-
+# with the results.
 signoff: gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/full & sign_off=$$!; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out $(BUILD)/signoff/full & sign_off=$$!; \
 	for check in netlist-sims power-figures gating-check ir-budget; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	wait $$sign_off || status=1; \
 	exit $$status
+
+# The release bars, in a run of their own on a build that make signoff has
+# brought up to date and whose record is committed: the sign-off command
+# refuses --release beside --record, and every item must pass.
+.PHONY: release
+release: gds views
+	$(SIGNOFF) run $(CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release
 
 # NETLIST SIMULATIONS
 # Each runs on NETLIST, the final netlist unless given. The self-tests break
