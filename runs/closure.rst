@@ -8,6 +8,9 @@ started at commit 45ec5f7 with ``build/`` linked to an empty folder and an empty
 commit 6a325b1 after three stops in the route stage. The section *How run close ran* at the end gives each
 stop and which stage ran at which commit.
 
+The section *Run final* at the end gives the closing run, ``final``, which carries the fixes for what
+``close`` left open, and its figures beside those of ``close`` for each class.
+
 Timing figures are sign-off's, per mode and corner with extracted parasitics and 5% derates, unless a stage
 report is named.
 
@@ -401,3 +404,409 @@ What went unchecked
 - The port-register move does not converge in every round: the tree stage's own report left one clk register
   0.80 ns early on its global routes, while sign-off measured a port skew of 0.324 ns.
 - No run has started from an empty folder and gone through without a stop since the route stage changed.
+
+Run final
+---------
+
+Run ``final`` is the closing run of this record: a full ``make signoff THREADS=8`` in the project's own
+checkout, started at 10:09 on 2026-12-21 at commit 187937c with ``build/`` linked to an empty folder and an
+empty home folder, on a machine that held no earlier build. It carries the fixes for the two misses that
+``close`` left open, and two fixes for faults that earlier attempts at this run met:
+
+- **Forwarded clock lead** (commit 08c5406): the five leaves of the egress pad registers now hang two stages
+  below the egress tap (a ``sg13g2_buf_8`` lag from the tap net driving a ``sg13g2_buf_16``, which drives the
+  five ``sg13g2_buf_8`` leaves), while the forwarded clock's buffer stays on the tap net. The forwarded clock
+  leaves about 0.1 ns ahead of the data at the fast corner and 0.25 ns at the slow one.
+- **Long-net drivers after hold repair** (commit 08c5406): after ``repair_timing -hold`` in the route stage,
+  each ``sg13g2_buf_*`` that hold repair resized into a delay cell and that drives a net spanning more than
+  200 um gets its buffer back, and the delay cell is put on its short input net instead. In ``final`` hold
+  repair resized 6 cells and none of them drove such a net (``long-net drivers given their buffers back after
+  hold repair: 0``).
+- **Unloaded tree buffers** (commit abb52d4): the tree stage removes the buffers that its port-register moves
+  leave without a load, after its last timing and before it writes its database. Removing them in the route
+  stage had made the route stage's ``repair_design`` stop with EST-0104 after global routing, in the first
+  attempt at this run.
+- **Delay cells out of the ECO's design repair** (commit c2519ac): with ``sg13g2_buf_1`` and ``_2`` barred, the
+  ECO's ``repair_design`` took ``sg13g2_dlygate4sd3_1`` as its fanout buffer. On the scan enable, three of them
+  drove 0.15 to 0.25 pF with 1.6 ns of slew, and after the ECO 31 slew and 5 capacitance pins were over
+  Liberty's limits (``5_eco_summary.rpt``), against 2 and 2 before it; the flow's own timing showed setup of
+  -1.408 ns from ``scan_en`` to the clock gates, a path that every sign-off mode holds constant. Delay cells are
+  now barred from the ECO's design and setup repair and allowed again for its hold repair. The run was
+  stopped in its GDS step, and the ECO and every later stage ran again at commit c2519ac.
+- **Antenna at an SRAM pin** (commit 996c618): the ECO's third antenna round at commit c2519ac found one net
+  left, ``net15879`` into bank 7's ``A_DIN[46]``, at a cumulative ratio of 212.85 against 200 on Metal3 and
+  213.99 on Metal4. The rounds protected only the gate pins of standard cells, so the round added nothing and
+  the stage stopped (``FLW-0074``). An SRAM input pin that breaks the rule now gets a ``sg13g2_buf_8`` at its
+  edge, so that the long wire ends on the buffer's gate, and the rounds go on while they have something to add,
+  up to six, instead of stopping after three. The ECO and every later stage ran again at commit 996c618.
+
+How run final ran
+^^^^^^^^^^^^^^^^^
+
+``make signoff THREADS=8`` started at 10:09 at commit 187937c (commit 187937c adds only ``SIGNOFF_FLAGS`` to the
+Makefile's sign-off target, and was made a minute after the start with the same content). Synthesis, the
+floorplan, the power grid and placement took 5 minutes, and ``3_place.odb`` was equal byte for byte to the one
+that CI built from a clean clone of the same commit at the same time. The tree took 13 minutes, global routing
+with its repairs 25, detailed routing with four antenna rounds 80 and the first ECO 51. The run was stopped
+in its GDS step at 13:05 for the ECO's fanout buffers, and ``make gds views THREADS=8`` ran the ECO again at
+commit c2519ac, which stopped on the SRAM pin's antenna at 14:17 after 70 minutes. ``make gds views
+THREADS=8`` then ran the ECO again at commit 996c618, and the final views, the GDS and the hand-off views
+after it. The stamps show that synthesis, the floorplan, placement, the tree and the route stage ran once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (slow corner unless named)
+   * - placement
+     - 52% of the core; scan 22, 8 and 2 chains
+   * - clock tree
+     - 951 balancing stages to a target of 4.996 ns, 5 gates left out; 128 port registers, 72 moves, clk port
+       registers within -0.162 to +0.146 ns of their mean of 5.173 ns; 26 buffers without loads removed; SRAM clock
+       pins 0.95 to 1.40 ns ahead of their registers; clk skew 1.757 ns on global routes
+   * - global route, before repair
+     - setup -4.043 ns, hold -4.634 ns (fast -2.626 ns), on global routes
+   * - global route, after repair
+     - 474 buffers and 214 resized from design repair, 2,032 hold cells (placement estimates), none of them
+       on a long net; setup +0.246 ns, hold -0.487 ns (fast -0.761 ns) on global routes; no overflow
+   * - detailed route
+     - 13,975 violations after the first pass, none after the last; antenna nets 205, 24, 2 and 1
+   * - ECO (commit 996c618)
+     - on extracted parasitics, setup +0.430 ns and hold -0.588 ns (fast -0.573 ns) before, setup +0.226 ns and
+       hold +0.201 ns (fast +0.049 ns) after, with the egress ports left out; Liberty's limits: 2 slew and 2
+       capacitance pins before, none after; 110 delay cells (34 on scan legs), 36 diodes, 28 ``sg13g2_buf_4`` and
+       8 ``sg13g2_buf_8`` (2 of them in front of antenna pins, one at bank 7's ``A_DIN[46]``), 1 cell resized;
+       antenna nets 1 before, 14 and 1 in two rounds, none after; no routing marker; 3,620 s
+   * - final
+     - 29,615 standard cells without fill (4,447 flops, 2,135 delay cells, 624 diodes, 4,341 tie cells),
+       10 macros, 94 pads; 586,307 um2 of standard cells, 55% of the core with the macros
+
+Sign-off of run final
+^^^^^^^^^^^^^^^^^^^^^
+
+The views of the run were then committed with their ``[[rebuilt]]`` entries (commit 1455664). The first
+sign-off at that commit, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, stopped at once with ``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of your own``: the release bars
+cannot be applied in the run that writes the record. ``signoff run --record --only
+bench,design,size,structure,constrained,exceptions,slack,electrical,clocks,power,routing,placement`` on the
+same build (8 minutes) then passed slack in every mode and corner and failed clocks and electrical, one item
+each. Both misses went into ``signoff/pending`` with their figures (commit 37b5f0d), and ``make signoff
+THREADS=8`` ran at that commit from 15:50 to 17:34 (the DRC check took 6,211 s), with the project's own checks beside
+``signoff run --record``. It found every stage and the views up to date by their stamps. Its verdict::
+
+    SIGNOFF FAIL genet_fmt (not signed off): 27 passed; failed: drc; open: clocks, electrical; not applicable: frozen, levels, faults, record
+
+The DRC check found one marker::
+
+    fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1200.00) in genet_fmt
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``close``
+     - ``final``
+   * - setup, worst (slow)
+     - +0.265 ns
+     - +0.281 ns (``ingress_data[4]`` to ``access_address[0][3]_reg/SCD``, func and bist)
+   * - hold, worst (fast)
+     - +0.042 ns at registers; output hold -0.014 ns at ``egress_first``
+     - +0.074 ns (``ingress_data[7]`` to ``u_sync_request.stage[0]_reg/SCD``, every mode); output hold
+       +0.132 ns at ``egress_first``
+   * - egress output setup, worst (slow)
+     - +0.536 ns
+     - +0.926 ns (``egress_data[31]``); hold +0.132 ns (``egress_first``, fast)
+   * - removal and recovery, worst
+     - +0.092 ns
+     - removal +0.292 ns (fast), recovery +1.570 ns (slow)
+   * - scan output hold in shift, worst (fast)
+     - +0.175 ns
+     - +0.235 ns (``egress_data[18]``), all 32 met
+   * - port skew, clk (slow)
+     - 0.324 ns
+     - 0.536 ns at ``credit_taken_reg`` (at most 0.5): open
+   * - clock pin slew (typical)
+     - 48 ps
+     - 50.7 ps
+   * - electrical (slow)
+     - 3 slew and 9 capacitance pins over
+     - 1 capacitance pin over, ``place4187/X`` 600.7 fF (at most 600): open
+   * - antenna
+     - met
+     - met
+   * - DRC
+     - clean, 69 min
+     - 1 marker, M2Fil.h (Metal2 density in one 800 um window), 103 min: open
+
+Egress outputs of run final
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Output setup and hold of all 34 egress outputs in ``func`` at the slow and fast corners, and their hold in
+``shift`` at the fast corner (the 32 ``egress_data`` outputs are the scan outputs there), in ns, from the
+sign-off run's timing files (``timing/<mode>/<corner>/sta.tsv``, worst path to each output). ``bist`` gives the
+same figures as ``func``. The forwarded clock's lead turned the hold miss at ``egress_first`` (-0.014 ns) into
++0.132 ns, and setup at the farthest output, ``egress_data[31]``, is +0.926 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+     - shift hold, fast
+   * - ``egress_first``
+     - +2.871
+     - +0.865
+     - +3.935
+     - +0.132
+     - +0.132
+   * - ``egress_valid``
+     - +2.849
+     - +0.867
+     - +3.928
+     - +0.135
+     - +0.135
+   * - ``egress_data[0]``
+     - +2.371
+     - +1.308
+     - +3.737
+     - +0.309
+     - +0.331
+   * - ``egress_data[1]``
+     - +2.030
+     - +1.574
+     - +3.641
+     - +0.382
+     - +0.441
+   * - ``egress_data[2]``
+     - +2.040
+     - +1.578
+     - +3.649
+     - +0.377
+     - +0.515
+   * - ``egress_data[3]``
+     - +2.129
+     - +1.530
+     - +3.681
+     - +0.362
+     - +0.298
+   * - ``egress_data[4]``
+     - +2.145
+     - +1.514
+     - +3.682
+     - +0.361
+     - +0.420
+   * - ``egress_data[5]``
+     - +1.881
+     - +1.725
+     - +3.598
+     - +0.427
+     - +0.654
+   * - ``egress_data[6]``
+     - +2.343
+     - +1.360
+     - +3.760
+     - +0.291
+     - +0.476
+   * - ``egress_data[7]``
+     - +2.337
+     - +1.358
+     - +3.757
+     - +0.298
+     - +0.471
+   * - ``egress_data[8]``
+     - +2.650
+     - +1.118
+     - +3.851
+     - +0.224
+     - +0.566
+   * - ``egress_data[9]``
+     - +2.384
+     - +1.324
+     - +3.781
+     - +0.277
+     - +0.614
+   * - ``egress_data[10]``
+     - +2.523
+     - +1.216
+     - +3.817
+     - +0.251
+     - +0.307
+   * - ``egress_data[11]``
+     - +1.989
+     - +1.630
+     - +3.662
+     - +0.368
+     - +0.435
+   * - ``egress_data[12]``
+     - +2.071
+     - +1.568
+     - +3.683
+     - +0.354
+     - +0.647
+   * - ``egress_data[13]``
+     - +1.865
+     - +1.716
+     - +3.629
+     - +0.391
+     - +0.456
+   * - ``egress_data[14]``
+     - +2.781
+     - +1.002
+     - +3.914
+     - +0.171
+     - +0.398
+   * - ``egress_data[15]``
+     - +2.725
+     - +1.047
+     - +3.898
+     - +0.182
+     - +0.372
+   * - ``egress_data[16]``
+     - +2.593
+     - +1.162
+     - +3.865
+     - +0.205
+     - +0.352
+   * - ``egress_data[17]``
+     - +2.567
+     - +1.181
+     - +3.856
+     - +0.212
+     - +0.277
+   * - ``egress_data[18]``
+     - +2.577
+     - +1.174
+     - +3.855
+     - +0.214
+     - +0.235
+   * - ``egress_data[19]``
+     - +2.494
+     - +1.236
+     - +3.830
+     - +0.232
+     - +0.425
+   * - ``egress_data[20]``
+     - +2.438
+     - +1.271
+     - +3.808
+     - +0.252
+     - +0.435
+   * - ``egress_data[21]``
+     - +2.634
+     - +1.120
+     - +3.867
+     - +0.207
+     - +0.537
+   * - ``egress_data[22]``
+     - +2.554
+     - +1.198
+     - +3.808
+     - +0.262
+     - +0.419
+   * - ``egress_data[23]``
+     - +1.479
+     - +1.939
+     - +3.487
+     - +0.484
+     - +0.533
+   * - ``egress_data[24]``
+     - +1.848
+     - +1.691
+     - +3.608
+     - +0.401
+     - +0.803
+   * - ``egress_data[25]``
+     - +1.839
+     - +1.738
+     - +3.610
+     - +0.408
+     - +0.589
+   * - ``egress_data[26]``
+     - +1.912
+     - +1.569
+     - +3.622
+     - +0.365
+     - +1.025
+   * - ``egress_data[27]``
+     - +1.650
+     - +1.766
+     - +3.545
+     - +0.422
+     - +0.750
+   * - ``egress_data[28]``
+     - +0.961
+     - +2.027
+     - +3.308
+     - +0.534
+     - +0.718
+   * - ``egress_data[29]``
+     - +1.875
+     - +1.776
+     - +3.584
+     - +0.452
+     - +0.763
+   * - ``egress_data[30]``
+     - +1.699
+     - +1.920
+     - +3.506
+     - +0.517
+     - +0.451
+   * - ``egress_data[31]``
+     - +0.926
+     - +2.068
+     - +3.272
+     - +0.566
+     - +0.652
+
+Hold delay cells of run final
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make hold-cells`` on the final database of run ``final``: 2,142 hold cells (2,135 ``sg13g2_dlygate4sd3_1``, 6
+``sg13g2_buf_16`` and 1 ``sg13g2_buf_4``) in 1,857 chains, and no delay cell under another name, since the ECO no
+longer takes delay cells as buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - delay at the slow corner (ns)
+   * - ingress inputs
+     - 51
+     - 37.2
+   * - SRAM inputs
+     - 426
+     - 272.1
+   * - crossings
+     - 34
+     - 21.0
+   * - scan (160 on scan input pads, 1,262 on shift links)
+     - 1,422
+     - 911.5
+   * - other (204 into D pins)
+     - 209
+     - 136.4
+   * - total
+     - 2,142
+     - 1,378.1
+
+The 36 ingress inputs carry 185 cells (133.1 ns), 134 of them classed as scan by the worst path through them,
+against capture registers 2.45 ns down their tree (mean, slow corner). As in run ``close``, the shift links
+are the largest class: the chains are stitched by place across branches whose clocks spread.
+
+What went unchecked in run final
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The ECO at commit 996c618 started from the route stage's database of commit 187937c; the route stage's
+  script did not change between the two commits, so its stamp held. A run from an empty folder at commit
+  996c618 would run the same stages with the same scripts, and was not run.
+- The flow's own final report (``6_final_slack.rpt``) times all corners in one session, where the forwarded
+  clock's latency is the flow SDC's stand-in of 3.0 ns. It shows hold misses at ``egress_credit`` (-1.338 ns,
+  slow) and at the egress outputs (-0.116 ns, fast) that sign-off, one corner a session with the real
+  latency, does not report. Only sign-off's figures are quoted here.
+- The cause of the M2Fil.h marker was not traced: neither the Metal2 use of the routed database in that window
+  nor the fill shapes that ``scripts/fill_gds.py`` put there were measured.
+- ``signoff run --release`` was not run, since three items are open.

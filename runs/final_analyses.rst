@@ -1,17 +1,16 @@
-Final analyses on run close
+Final analyses on run final
 ===========================
 
-Run ``close`` (commit c368c1b) is the latest closed database of Genet-FMT. Beside sign-off, the final run
-record needs power in the four states of the specification, static drop per rail with each supply pad's
-current, clock gating and the SRAM enables, and the BIST of the ten macros in a simulation of the final
-netlist. This record gives them for run ``close``, and every figure in it is from that run.
+Beside sign-off, the final run record needs power in the four states of the specification, static drop per
+rail with each supply pad's current, clock gating and the SRAM enables, and the BIST of the ten macros in a
+simulation of the final netlist. This record gives them for run ``final``, the closing run (run record
+*Closure of the first full run's misses*, section *Run final*), and every figure in it is from that run unless
+run ``close`` is named.
 
-The scripts ran on the final views of ``close`` (``build/pnr/6_final.odb`` and ``6_final.v``) in a checkout of
-commit 08c5406 with the script changes below. Commit 08c5406 differs from c368c1b only in ``flow/cts.tcl``,
-``flow/route.tcl`` and ``signoff/pending``, so the scripts that ran are those of c368c1b apart from these
-changes. The SHA-256 of the database (``6778379b...``) is the one in the inputs of the sign-off run's
-``report.json``, so our figures and sign-off's describe the same layout. The record will be made again on the
-final run with the same commands.
+The scripts ran as the project's own checks of ``make signoff THREADS=8`` at commit 37b5f0d, beside
+``signoff run``, on the final database and netlist of the run (``build/pnr/6_final.odb`` and ``6_final.v``,
+written at commit 996c618). Sign-off's own figures are from the same run's ``build/signoff/full``. The script
+changes and the checks seen to fail below were made on run ``close``, whose figures this record first gave.
 
 Script changes
 --------------
@@ -64,7 +63,7 @@ parasitics extracted in the session with the kit's OpenRCX rules and propagated 
 the final netlist in Verilator over one window of a testbench run, taken as the difference of two runs of one
 seed, one stopped where the window opens and one where it closes. The window of each state is read back from
 the testbench's ``WINDOW`` lines, and its length must agree with the duration of its activity file. Every pin
-of the design (90,738) was annotated in each state.
+of the design (91,211) was annotated in each state.
 
 .. list-table::
    :header-rows: 1
@@ -77,38 +76,37 @@ of the design (90,738) was annotated in each state.
      - core
    * - idle (ring polling, link up)
      - 90 to 4,090 (0.90 to 40.90 us), 40.00 us
-     - 2.556 mW
+     - 2.646 mW
      - 0.007 mW
      - 4.292 mW
-     - 2.563 mW
+     - 2.653 mW
    * - quarter load (one fill period of a half)
      - 8,417 to 39,101 (84.17 to 391.01 us), 306.84 us
-     - 9.280 mW
+     - 9.464 mW
      - 0.925 mW
      - 13.633 mW
-     - 10.205 mW
+     - 10.389 mW
    * - full load (second to third dataset start)
      - 16,119 to 24,311 (161.19 to 243.11 us), 81.92 us
-     - 21.835 mW
+     - 22.203 mW
      - 6.561 mW
      - 35.727 mW
-     - 28.396 mW
+     - 28.764 mW
    * - BIST (March test of bank 7)
      - 1,085 to 21,567 (10.85 to 215.67 us), 204.82 us
-     - 8.079 mW
+     - 8.308 mW
      - 14.972 mW
      - 4.167 mW
-     - 23.051 mW
+     - 23.280 mW
 
 The script's verdicts::
 
-    PASS idle standard-cell power: 2.556 mW, 11.7% of full-load standard-cell power 21.835 mW (limit 15%)
-    PASS quarter-load core power: 10.205 mW, 35.9% of full-load core power 28.396 mW (limit 40%)
-    PASS bist core power: 23.051 mW, 81.2% of full-load core power 28.396 mW (limit 100%)
+    PASS idle standard-cell power: 2.646 mW, 11.9% of full-load standard-cell power 22.203 mW (limit 15%)
+    PASS quarter-load core power: 10.389 mW, 36.1% of full-load core power 28.764 mW (limit 40%)
+    PASS bist core power: 23.280 mW, 80.9% of full-load core power 28.764 mW (limit 100%)
 
-The activity files are the same byte for byte as those of run ``close``'s own ``make signoff``, and every
-total agrees with its power report. Sign-off's power check gives 50.39 mW at full load (26.44 mW of it in the
-pads) over the whole workload run of 584 us, where our full-load window is one dataset period.
+Each window is the one of run ``close``, since the bench and its seed did not change. Sign-off's power check
+gives 50.66 mW at full load (26.43 mW of it in the pads) over the whole workload run of 584 us, where our full-load window is one dataset period.
 
 Static drop
 -----------
@@ -118,18 +116,19 @@ at full-load core power. A static solution is linear in the cell currents, so at
 drop and every source current is 1.25 times the figure at full load, and the limit of 2% of 1.2 V at that load
 (24 mV) is 1.6% (19.2 mV) at full load. The figures at 1.25 times in the tables are scaled, not solved.
 
-Sign-off's ir check solved each rail at 24.00 mW with one source on each supply pad's bond pad pin on
+Sign-off's ir check solved each rail at 24.20 mW with one source on each supply pad's bond pad pin on
 TopMetal2. ``scripts/signoff_ir_summary`` reads its ``report.json``, the solver logs and the voltage and
 current files of ``ir/``, and it fails unless the worst pin of the voltage file is the point that the check
 reported and the source currents add up to the cells' current within 2%::
 
-    VDD: pass 0.16242 % (at most 1.6), 1.95 mV at clock_local11938 (1283.48, 1137.33) (report.json)
-    IR VDD sources 19.962 mA in all, cells draw 20.000 mA (24.00 mW at 1.2 V)
-    VSS: pass 0.16475 % (at most 1.6), 1.98 mV at clock_local11936 (1271, 1141.86) (report.json)
-    IR VSS sources 19.962 mA in all, cells draw 20.000 mA (24.00 mW at 1.2 V)
+    VDD: pass 0.16158 % (at most 1.6), 1.94 mV at clock_local11940 (1283.48, 1137.33) (report.json)
+    IR VDD sources 20.190 mA in all, cells draw 20.167 mA (24.20 mW at 1.2 V)
+    VSS: pass 0.16417 % (at most 1.6), 1.97 mV at clkbuf_1_1_0_core_clk (1706.16, 1851.81) (report.json)
+    IR VSS sources 20.184 mA in all, cells draw 20.167 mA (24.20 mW at 1.2 V)
 
-Our estimate (``scripts/ir_budget``) solves each rail at 28.40 mW, the core power of the full-load window, with
-two sources for each supply pad, on the core ring's links next to it where they cross the pad row.
+Our estimate (``scripts/ir_budget``) solves each rail at 28.80 mW (28.764 mW, the core power of the full-load
+window of run ``final``), with two sources for each supply pad, on the core ring's links next to it where they
+cross the pad row.
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +138,20 @@ two sources for each supply pad, on the core ring's links next to it where they 
      - drop at 1.25 times
      - worst point
    * - VDD, sign-off
-     - 1.949 mV (0.162%)
-     - 2.436 mV (0.203%)
-     - (1283.48, 1137.33) um, ``clock_local11938``, 13 um below bank 6
+     - 1.939 mV (0.162%)
+     - 2.424 mV (0.202%)
+     - (1283.48, 1137.33) um, ``clock_local11940``, 13 um below bank 6
    * - VDD, estimate
-     - 4.48 mV (0.37%)
-     - 5.60 mV (0.47%)
-     - (877.16, 827.50) um, ``hold14229``, 204 um from bank 4, the nearest macro
+     - 3.92 mV (0.33%)
+     - 4.90 mV (0.41%)
+     - (1133.74, 911.47) um, ``clock_stage_clk__28048_12975``, 220 um from bank 4, the nearest macro
    * - VSS, sign-off
-     - 1.977 mV (0.165%)
-     - 2.471 mV (0.206%)
-     - (1271.00, 1141.86) um, ``clock_local11936``, 9 um below bank 6
+     - 1.970 mV (0.164%)
+     - 2.462 mV (0.205%)
+     - (1706.16, 1851.81) um, ``clkbuf_1_1_0_core_clk``, 8 um above bank 3
    * - VSS, estimate
-     - 3.64 mV (0.30%)
-     - 4.55 mV (0.38%)
+     - 3.66 mV (0.30%)
+     - 4.58 mV (0.38%)
      - (1706.16, 1851.81) um, ``clkbuf_1_1_0_core_clk``, 8 um above bank 3
 
 The banks are ``u_core.u_buffer_banks.u_bank_N.u_macro``. Both rails meet the specification's limit with
@@ -169,7 +168,7 @@ highest (VDD) or lowest (VSS) potential of the grid, so every resistor that leav
 and the sum of the currents over those resistors is the source's current. Sign-off's solver leaves out the
 resistors into its pin nodes, so for sign-off we sum the current that crosses the edge of each pin box on any
 layer, which is right where no wire runs through the box. In both cases the sources must add up to the cells'
-current within 2%, which they do (23.662 and 23.665 mA against 23.667 mA for the estimate).
+current within 2%, which they do (23.971 mA on each rail against 24.000 mA for the estimate of run ``final``).
 
 .. list-table::
    :header-rows: 1
@@ -180,48 +179,48 @@ current within 2%, which they do (23.662 and 23.665 mA against 23.667 mA for the
      - estimate, 1.0 times
      - estimate, 1.25 times
    * - ``u_pad_vdd_west``
-     - 5.043 mA
-     - 6.304 mA
-     - 4.393 mA
-     - 5.491 mA
+     - 5.088 mA
+     - 6.360 mA
+     - 4.437 mA
+     - 5.546 mA
    * - ``u_pad_vdd_south``
-     - 5.664 mA
-     - 7.080 mA
-     - 8.564 mA
-     - 10.705 mA
+     - 5.703 mA
+     - 7.129 mA
+     - 8.652 mA
+     - 10.815 mA
    * - ``u_pad_vdd_east``
-     - 4.569 mA
-     - 5.711 mA
-     - 4.133 mA
-     - 5.166 mA
+     - 4.638 mA
+     - 5.797 mA
+     - 4.206 mA
+     - 5.258 mA
    * - ``u_pad_vdd_north``
-     - 4.686 mA
-     - 5.857 mA
-     - 6.573 mA
-     - 8.216 mA
+     - 4.761 mA
+     - 5.951 mA
+     - 6.676 mA
+     - 8.345 mA
    * - ``u_pad_vss_west``
-     - 6.450 mA
-     - 8.062 mA
-     - 7.317 mA
-     - 9.146 mA
+     - 6.504 mA
+     - 8.130 mA
+     - 7.387 mA
+     - 9.233 mA
    * - ``u_pad_vss_south``
-     - 4.596 mA
-     - 5.745 mA
-     - 5.588 mA
-     - 6.985 mA
+     - 4.626 mA
+     - 5.782 mA
+     - 5.647 mA
+     - 7.059 mA
    * - ``u_pad_vss_east``
-     - 5.130 mA
-     - 6.412 mA
-     - 5.907 mA
-     - 7.383 mA
+     - 5.208 mA
+     - 6.510 mA
+     - 6.007 mA
+     - 7.508 mA
    * - ``u_pad_vss_north``
-     - 3.786 mA
-     - 4.733 mA
-     - 4.853 mA
-     - 6.066 mA
+     - 3.846 mA
+     - 4.807 mA
+     - 4.930 mA
+     - 6.163 mA
 
 The two analyses share the current unevenly in different ways, because sign-off feeds each pad at its bond pad
-and we feed the links beside it, at 24.00 against 28.40 mW.
+and we feed the links beside it, at 24.20 against 28.80 mW.
 
 Pad current in the estimate of run close
 ----------------------------------------
@@ -317,17 +316,17 @@ final netlist, once as it is and once with a fail injected on mask bits 5 and 8 
 
     PASS BIST with mask 3ff: result 80000000, DONE set, FAIL 000, 184326 core cycles
     PASS BIST with mask 3ff and inject 120: result 80000120, DONE set, FAIL 120, 184326 core cycles
-    bist_netlist_sim: 5 passed, 0 failed in 32 s
+    bist_netlist_sim: 5 passed, 0 failed in 68 s
 
-Its self-test ties ``A_BIST_DIN`` of bank 2 low in a copy of the netlist and passes only when bank 2 alone fails::
+On run ``close``, its self-test ties ``A_BIST_DIN`` of bank 2 low in a copy of the netlist and passes only when bank 2 alone fails::
 
     FAIL BIST with mask 3ff: result 80000004, expected DONE and FAIL 000, 184326 core cycles
     FAIL BIST with mask 3ff and inject 120: result 80000124, expected DONE and FAIL 120, 184326 core cycles
     PASS on the tied copy the run without injection reports BIST_RESULT 80000004, DONE with FAIL of bank 2 alone
     bist_netlist_sim: 4 passed, 0 failed in 32 s
 
-Gating and BIST give the same figures as run ``close``'s own ``make signoff``, and the enable traces differ
-from its traces only in the simulator's wall time.
+Gating, the enable counts and the BIST results of run ``final`` equal those of run ``close``. The self-test
+was not run again on the final netlist of run ``final``.
 
 Checks seen to fail
 -------------------
@@ -367,12 +366,9 @@ What was not run or not checked
 - Dynamic drop, the IOVDD and IOVSS rings and the pads' own current were not analysed.
 - Power is at the typical corner only. The activity comes from a simulation without cell delays, so glitch
   power is left out. The flow's ``6_final.spef`` was not read, since the scripts extract in the session.
-- Sign-off was not run. ``scripts/signoff_ir_summary`` read the files of run ``close``'s sign-off run only. Its
-  split of current among the pads rests on no wire running through a bond pad's box, which the total (19.962
-  against 20.000 mA) supports but does not prove.
+- The split of current among the pads in the sign-off figures rests on no wire running through a bond pad's
+  box, which the total supports but does not prove.
 - The window check of ``scripts/power_figures`` catches an activity file of another window but not one cut
   short. A cut file fails in ``read_saif`` or in the annotation check. ``scripts/ir_budget`` reads the
   full-load file that ``scripts/power_figures`` wrote and has no annotation check of its own.
 - A sign-off voltage file cut at the end of a line is caught only if it loses the reported worst point.
-- The project's overview still quotes the own estimate of run ``close`` before the pad change (0.40% on VDD and
-  0.38% on VSS).

@@ -26,3 +26,7 @@ global_route_close,58ac9bb,global route,0.311,0.000,-0.877,0,,,closure.rst
 route_close,8733dfe,detailed route,,,,0,0,,closure.rst
 eco_close,6a325b1,eco,0.422,0.000,0.007,0,0,,closure.rst
 signoff_close,6a325b1,sign-off,0.265,,-0.014,0,0,581562,closure.rst
+global_route_final,187937c,global route,0.246,0.000,-0.761,0,,,closure.rst
+route_final,187937c,detailed route,,,,0,0,,closure.rst
+eco_final,996c618,eco,0.226,0.000,0.049,0,0,,closure.rst
+signoff_final,37b5f0d,sign-off,0.281,,0.074,0,1,586307,closure.rst
