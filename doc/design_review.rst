@@ -6,7 +6,7 @@ reviewed again after the first fixes. Every finding below was shown with a
 failing case, and the plan and the interface specification carry its fix.
 R1 to R11 are from the first review and R12 to R17 from the second. Results
 on RTL are those of the testbench and its RTL assertions in the full sign-off
-run ``close`` (finished at commit 6a325b1), which passed the bench, coverage and
+run ``final`` (sign-off at commit 37b5f0d), which passed the bench, coverage and
 mutant checks. Results on the layout come from the same run's timing, crossings
 and gate-level checks and from the project's own netlist scripts.
 

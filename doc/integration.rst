@@ -6,8 +6,8 @@ the recorder's controller on the register ring. These notes give what the board,
 partner chips must do. The pins, frames and registers are specified in *Genet-FMT interface*, and every pad
 with its place, cell, supply, budget and scan use is listed in *Genet-FMT pinout*.
 
-Figures are from run ``close`` (commit c368c1b) unless another run is named. The design is not signed off yet,
-and the items still open are listed at the end.
+Figures are from run ``final`` (database of commit 996c618, sign-off at commit 37b5f0d) unless another run is
+named. The design is not signed off yet, and the items still open are listed at the end.
 
 Package and pads
 ----------------
@@ -68,10 +68,10 @@ Supplies
 Every supply pad must be bonded. The static drop analysis feeds the core from all four VDD and VSS pads, and the
 I/O ring has only two pairs for 38 outputs.
 
-The current of each core supply pad comes from the static drop analysis of run ``close``'s sign-off
+The current of each core supply pad comes from the static drop analysis of run ``final``'s sign-off
 (``make signoff-ir-summary`` on its folder). The analysis feeds each net at its four bond pads, so the current that
 leaves a pad is the sum over the grid resistors that cross the pad's outline. It uses the sign-off power of the
-``workload`` test at the typical corner, 23.96 mW in the core with the pads' own current left out.
+``workload`` test at the typical corner, 24.20 mW in the core with the pads' own current left out.
 
 .. list-table::
    :header-rows: 1
@@ -81,29 +81,29 @@ leaves a pad is the sum over the grid resistors that cross the pad's outline. It
      - Pad
      - Current
    * - ``u_pad_vdd_west``
-     - 5.043 mA
+     - 5.088 mA
      - ``u_pad_vss_west``
-     - 6.450 mA
+     - 6.504 mA
    * - ``u_pad_vdd_south``
-     - 5.664 mA
+     - 5.703 mA
      - ``u_pad_vss_south``
-     - 4.596 mA
+     - 4.626 mA
    * - ``u_pad_vdd_east``
-     - 4.569 mA
+     - 4.638 mA
      - ``u_pad_vss_east``
-     - 5.130 mA
+     - 5.208 mA
    * - ``u_pad_vdd_north``
-     - 4.686 mA
+     - 4.761 mA
      - ``u_pad_vss_north``
-     - 3.786 mA
+     - 3.846 mA
    * - total
-     - 19.962 mA
+     - 20.190 mA
      - total
-     - 19.962 mA
+     - 20.184 mA
 
-The totals agree with the analysis' own 24.0 mW at 1.2 V. Our own full-load figure below is 18.5% higher
-(28.396 mW), which would put the busiest pad (``u_pad_vss_west``) near 7.6 mA. The worst static drop is
-1.98 mV (0.16%) against a limit of 1.6%.
+The totals agree with the analysis' own 24.20 mW at 1.2 V (20.167 mA). Our own full-load figure below is 18.9%
+higher (28.764 mW), which would put the busiest pad (``u_pad_vss_west``) near 7.7 mA. The worst static drop is
+1.97 mV (0.16%) against a limit of 1.6%.
 
 IOVDD and IOVSS were not analysed, because sign-off's drop check skips nets that feed no logic cell or macro.
 The pad cells draw 35.727 mW at full load in our own power figures (typical corner, 2 pF on each output). That
@@ -113,7 +113,7 @@ is an upper bound only. Simultaneous switching of the 32 egress data outputs has
 Power
 -----
 
-Power by state comes from ``scripts/power_figures`` on the final netlist of run ``close`` with parasitics
+Power by state comes from ``scripts/power_figures`` on the final netlist of run ``final`` with parasitics
 extracted from the final database, at the typical corner (1.2 V and 3.3 V, 25 C). Activity is recorded in a
 window of each testbench run without cell delays, so glitch power is left out. Core is standard cells plus
 macros, all of it on VDD. VDD current is the core power at 1.2 V.
@@ -130,32 +130,32 @@ macros, all of it on VDD. VDD current is the core power at 1.2 V.
      - VDD current
    * - full load
      - 64-byte random records, egress at its full rate
-     - 21.835 mW
+     - 22.203 mW
      - 6.561 mW
-     - 28.396 mW
+     - 28.764 mW
      - 35.727 mW
-     - 23.7 mA
+     - 24.0 mA
    * - quarter load
      - ingress at a quarter of the pad rate, 64-byte records
-     - 9.280 mW
+     - 9.464 mW
      - 0.925 mW
-     - 10.205 mW
+     - 10.389 mW
      - 13.633 mW
-     - 8.5 mA
+     - 8.7 mA
    * - idle
      - stream stopped, every clock running, the ring polling STATUS
-     - 2.556 mW
+     - 2.646 mW
      - 0.007 mW
-     - 2.563 mW
+     - 2.653 mW
      - 4.292 mW
-     - 2.1 mA
+     - 2.2 mA
    * - BIST
      - March C- on the macros, one at a time
-     - 8.079 mW
+     - 8.308 mW
      - 14.972 mW
-     - 23.051 mW
+     - 23.280 mW
      - 4.167 mW
-     - 19.2 mA
+     - 19.4 mA
 
 Idle standard-cell power is 11.7% of full load (limit 15%), quarter-load core power 35.9% (limit 40%) and BIST
 core power 81.2% (limit 100%). Power in scan shift was not measured.
@@ -206,11 +206,11 @@ the clock edge at our pin, and an output does not change before it.
    * - Ports
      - Clock
      - Budget
-     - Margin in run ``close``
+     - Margin in run ``final``
    * - ``ingress_valid``, ``ingress_control``, ``ingress_data``
      - ``ingress_clk``
      - input 4.5 ns
-     - setup +0.265 ns (slow), hold +0.042 ns (fast)
+     - setup +0.281 ns (slow), hold +0.074 ns (fast)
    * - ``ingress_credit``
      - ``ingress_clk``
      - output 5.0 ns
@@ -218,15 +218,16 @@ the clock edge at our pin, and an output does not change before it.
    * - ``egress_valid``, ``egress_first``, ``egress_data``
      - ``egress_clk``
      - output 5.0 ns
-     - setup +0.536 ns (slow), hold -0.014 ns at ``egress_first`` (fast)
+     - setup +0.926 ns at ``egress_data[31]`` (slow), hold +0.132 ns at ``egress_first`` (fast)
    * - ``egress_credit``
      - ``egress_clk``
      - input 4.5 ns
-     - met
+     - setup +1.306 ns (slow); hold met
    * - ``ring_in``, ``ring_out``, ``ring_irq``
      - ``ring_clk``
      - 16 ns each way
-     - met
+     - ``ring_in`` setup +21.669 ns (slow), hold +0.152 ns (fast); outputs setup +17.059 ns (slow), hold
+       +1.999 ns (fast)
 
 Margins are sign-off's, with extracted parasitics and 5% derates, at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners.
@@ -310,7 +311,7 @@ The tester must:
 - let each scan input settle within 20 ns after the clock edge, and strobe each scan output in the last 20 ns
   before the next edge. The scan outputs are timed against ``egress_clk``, which keeps toggling in shift.
 
-A full load or unload takes 148 shift cycles (7.4 us at 20 MHz). In run ``close`` all 32 chains shift in and
+A full load or unload takes 148 shift cycles (7.4 us at 20 MHz). In run ``final`` all 32 chains shift in and
 out of the final netlist at 50 ns (``scripts/scan_shift_sim``), and shift-mode hold of the scan outputs is met
 with +0.175 ns at ``egress_data[13]`` (fast corner) except the ``egress_first`` miss below. Capture (test mode
 with ``scan_en`` low) is not a sign-off mode, and no test patterns have been generated.
@@ -364,7 +365,7 @@ The ring master runs BIST as follows:
 #. Write 0x4 to IRQ_STATUS.
 
 A bank takes about 20,500 core cycles and a table about 10,300. In the final-netlist simulation of run
-``close`` (``scripts/bist_netlist_sim``) all ten macros pass in 184,326 core cycles (1.84 ms at 100 MHz), from
+``final`` (``scripts/bist_netlist_sim``) all ten macros pass in 184,326 core cycles (1.84 ms at 100 MHz), from
 the CONTROL write to ``ring_irq``, with BIST_RESULT 0x8000_0000. The result path can be checked in the
 field with INJECT, which inverts one expected bit on every compare of the marked macros. The same simulation
 with INJECT 0x120 reads 0x8000_0120, so the FAIL bits of bank 5 and table A set as they must.
@@ -374,15 +375,17 @@ FIFO reads resume two cycles after BIST ends. BIST leaves the buffer contents ch
 Limits and open items
 ---------------------
 
-- **Output hold at** ``egress_first``: -0.014 ns at the fast corner in every mode. The 16 mA pad rises 0.34 ns
-  slower than it falls into 2 pF, and the forwarded clock has too little lead on its branch. The flow now gives
-  the egress branch two more stages of lead (commit 08c5406), which no full run has confirmed yet. Until it
-  does, the write channel's hold must have at least 14 ps of board margin on ``egress_first``.
-- **Electrical**: 3 pins over Liberty's slew limit (2.522 ns against 2.507 ns) and 9 over its capacitance
-  limit (worst 392.5 fF against 300 fF) at the slow corner, all on bank write data and mask nets. The fix is
-  in the flow since commit 08c5406 and has not been run.
-- **Not signed off**: run ``close`` ended with SIGNOFF FAIL, with antenna, drc and clocks failing only on stale
-  pending rows that have since been removed. The next full run judges them again.
+- **Port skew**: the egress credit register is clocked 0.536 ns after the mean of the clk port registers at
+  the slow corner, against the specification's 0.5 ns. Its input ``egress_credit`` still meets setup by
+  1.306 ns at the slow corner, so the partner sees no change to its budget; the miss is open in the sign-off
+  list until the tree stage holds the register closer.
+- **Electrical**: one net, ``place4187/X``, carries 600.7 fF against Liberty's 600 fF at the slow corner. It is
+  inside the core and does not touch a pin.
+- **DRC**: one density marker (M2Fil.h, Metal2 and its fill under 25% in one 800 um window) in the GDS of
+  run ``final``. It does not change the pinout or the package.
+- **Not signed off**: run ``final`` ended with SIGNOFF FAIL on the DRC marker, with the two items above open
+  (section *Run final* of the run record *Closure of the first full run's misses*). Release 1.0 has not been
+  made.
 - **I/O supply**: IOVDD and IOVSS currents and simultaneous switching of the outputs are not analysed.
 - **Board edges and loads**: the timing holds for 2 pF per output and the ``sg13g2_buf_4`` input edge only.
 - **Test**: capture is not timed as a mode of its own and no test patterns exist. Scan shift has been

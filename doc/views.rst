@@ -84,18 +84,27 @@ sign-off record. Without a report the rows say NOT COMPARED and the verdict is n
 The read-back times with the kit's standard-cell Liberty, revision 0.1.4, as the flow does. Sign-off reads the
 copy in the OpenROAD flow's platform, revision 0.1.3. With that copy in its place the read-back gave the
 sign-off figures of run ``close`` exactly (0.2648 ns setup and 0.1702 ns hold in ``func`` at the slow corner),
-so the remaining difference is the library. The views of run ``close`` against its sign-off run, in ns:
+so the remaining difference is the library. The views of run ``final`` against its sign-off figures, in ns
+(``make views-readback`` with ``SIGNOFF_REPORT`` on the report of the run's ``signoff run --record --only``,
+whose slack figures are those of its full sign-off run):
 
 ======  ===============  =======  ========  =======  ========
 mode    corner           setup    sign-off  hold     sign-off
 ======  ===============  =======  ========  =======  ========
-func    slow_1p08V_125C  0.2118   0.2648    0.1388   0.1702
-func    fast_1p32V_m40C  2.9651   2.9673    -0.0194  -0.0142
-shift   slow_1p08V_125C  5.7689   5.8334    0.1388   0.1702
-shift   fast_1p32V_m40C  8.4666   8.5061    -0.0194  -0.0142
-bist    slow_1p08V_125C  0.2118   0.2648    0.1388   0.1702
-bist    fast_1p32V_m40C  2.9651   2.9673    -0.0194  -0.0142
+func    slow_1p08V_125C  0.2262   0.2811    0.2010   0.2501
+func    fast_1p32V_m40C  2.9650   2.9672    0.0489   0.0743
+shift   slow_1p08V_125C  5.7430   5.8094    0.2011   0.2501
+shift   fast_1p32V_m40C  8.4581   8.5016    0.0489   0.0743
+bist    slow_1p08V_125C  0.2262   0.2811    0.2010   0.2501
+bist    fast_1p32V_m40C  2.9650   2.9672    0.0489   0.0743
 ======  ===============  =======  ========  =======  ========
+
+The other read-backs of run ``final``: the GDS reads in KLayout with top cell ``genet_fmt``, a box of
+2994.72 um square and 58 layers with shapes; the LEF gives a macro of that size with 86 pins and 94 ports, one
+on each bond pad; each Liberty model has 86 pins and 168 arc sets; both netlists link with 29,801 instances
+(59,230 supply pin connections in ``genet_fmt_pwr.v``); each SPEF annotates 28,563 of 29,147 drivers, the
+other 584 on nets without wire. The SPEF read-back was seen to fail on a copy whose slow SPEF lacked three
+nets (``587 of 29147 drivers unannotated, 3 of them on wired nets``).
 
 Committed views
 ---------------
@@ -104,7 +113,14 @@ Committed views
 names ``make views`` and its script, and none holds a date, host or path of a run, so two builds of one
 database give equal files. ``make views-commit`` copies the built ones into ``views/``, and the sign-off check
 ``rebuilt`` compares the committed files with the built ones. The committed views are those of run
-``close`` until they are written again from the final run.
+``final``.
 
 The GDS, the netlists and the SPEF are never committed. ``make views-record`` prints the size and SHA-256 of
 the GDS and of each SPEF for the release record.
+
+For run ``final`` (``make views-record``)::
+
+    genet_fmt.gds                      246584850 bytes  sha256 5624ff3407f36a901864b84ed1117e9aa66ef42e79a2e22b7b7809ae9fb23b73
+    genet_fmt_slow_1p08V_125C.spef      34906279 bytes  sha256 c1ecafd927e367815316d8da3a089d1bf2d330290a01581154f7c243ec90db32
+    genet_fmt_typ_1p20V_25C.spef        34906276 bytes  sha256 4f5877e3a747b70976c9a6d001b989bd37f5ef38237bba033860d07415b71187
+    genet_fmt_fast_1p32V_m40C.spef      34906279 bytes  sha256 dc35f37913c4b4f9021d41e5515e5a9d82e92ccd458c88e03b94170243683182

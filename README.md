@@ -5,62 +5,74 @@ Genet-FMT is the record-to-dataset packer of a rugged tape data recorder, built 
 appends a CRC-32C to each record, packs them into 32 KB datasets in eight 1024x64 SRAM banks, logs every record,
 filemark and access point in a table staged in two 512x32 macros, and streams each dataset with its table to the
 ECC and write-channel chip at 400 MB/s. A 25 MHz register ring carries control, status and memory BIST. The chip
-has 94 pads and ten SRAM macros.
+has 94 pads and ten SRAM macros on a die of 2994.72 um square.
 
-![Routed chip](doc/images/genet_fmt_routed.png)
+![Final layout](doc/images/genet_fmt_routed.png)
 
-*Final layout of run `close` (commit 6a325b1): pad ring with bond pads, the ten SRAM macros (blue), the
-cell rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by
+*Final layout of run `final` (database of commit 996c618): pad ring with bond pads, the ten SRAM macros (blue),
+the cell rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by
 `scripts/chip_image.py` from the final DEF.*
 
 ## Status
 
-The design is **not signed off**. Run `close`, a full `make signoff` in the project's own checkout from an empty
-build folder (run record *Closure of the first full run's misses*), ended with
+The design is **not signed off**, and release 1.0 has not been made. Run `final` (run record *Closure of the
+first full run's misses*, section *Run final*) is a full `make signoff THREADS=8` in the project's own checkout
+from an empty build folder, started at commit 187937c. Its ECO stage was fixed twice and run again, each time
+from the route stage's database, and every stage from the ECO on ran at commit 996c618. Its sign-off ran at
+commit 37b5f0d, which adds the run's hand-off views and lists its two misses in `signoff/pending`, and ended with
 
-    SIGNOFF FAIL genet_fmt (not signed off): 24 passed; failed: antenna, drc, clocks; open: slack, electrical
+    SIGNOFF FAIL genet_fmt (not signed off): 27 passed; failed: drc; open: clocks, electrical; not applicable: frozen, levels, faults, record
 
-The antenna, drc and clocks checks met every item on the layout and failed only on rows of run `release` left
-in `signoff/pending` (*nothing fails under the pending row*). The rows are removed now, and
-`signoff run --only antenna,clocks,slack,electrical` with the new list passes antenna and clocks and leaves slack and electrical open
-(`SIGNOFF PARTIAL`); the drc check, clean on every deck, was not run again for its row. Two misses stay
-open: output hold at `egress_first` (-0.014 ns at the fast corner) and Liberty's limits on nine nets. The run
-started at commit 45ec5f7 and finished at commit 6a325b1. Its route stage stopped three times and was fixed and
-resumed with every earlier stage kept, as the run record says. Each open miss stands in `signoff/pending` with
-its figure, and `runs/signoff.csv` holds this run's figures.
+Three misses are open. The two that `signoff run --only` found before the full run are in `signoff/pending`
+with their figures and causes; the DRC marker was found by the full run and is listed in `signoff/pending` now:
+
+- **DRC** (drc): one marker of M2Fil.h, the minimum of Metal2 and its fill (25%) in the 800 x 800 um window
+  reported at (800, 1200) um. Run `close` had none there; the routing of this run leaves that window with
+  less Metal2 than the tiled fill of `scripts/fill_gds.py` makes up.
+- **Port skew** (clocks): the egress credit register `credit_taken_reg` is clocked 0.536 ns after the mean of
+  the 56 clk port registers at the slow corner, against 0.5. The tree stage held it within 0.146 ns of the
+  mean of its own 74 port registers on global-route estimates, a set that includes the 34 egress pad
+  registers, which now hang two stages below the egress tap and which sign-off does not count.
+- **Capacitance** (electrical): `place4187/X`, a `sg13g2_buf_2` from placement repair that drives one gate
+  across the core, has 600.7 fF against Liberty's 600 fF at the slow corner. The ECO's own extraction put it
+  under the limit, and its check has no margin.
+
+Every other sign-off check passes, and every timing check meets in all three modes and corners. Because the
+pending list is not empty, `signoff run --release` was not run. `runs/signoff.csv` holds this run's figures.
 
 - **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*). One change
   after the freeze, called for by the slack report of run `release`, gives each root gate a register for its
   reset term and the egress outputs pad registers of their own (commit e3d53ab, run record *Closure of the
   first full run's misses*).
 - **Outline**: the placed area of the frozen RTL, 2.714 mm2 with the macros, gives at 52% a core of
-  2284.32 x 2283.12 um and a die of 2994.72 um square, which the specification's limits now hold as a goal.
-- Figures below come from run `close` unless another run is named. Timing is sign-off's, per mode and
-  corner with extracted parasitics and 5% derates.
+  2284.32 x 2283.12 um and a die of 2994.72 um square, which the specification's limits hold as a goal.
+- Figures below come from run `final` unless another run is named. Timing is sign-off's, per mode and corner
+  with extracted parasitics and 5% derates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.265 ns (func and bist, slow); hold met at every register, worst +0.042 ns (fast); removal +0.092 ns; root gate enables +1.139 ns | `signoff run`, slack |
-| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | every egress output meets setup (worst +0.536 ns, `egress_data[28]`); output hold misses by 0.014 ns at `egress_first` (fast, all modes), the other 33 met; scan outputs in shift mode met (worst hold +0.175 ns, `egress_data[13]`, fast); `ingress_credit` met | slack, output_setup, output_hold |
-| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.324 ns, clock pin slew 48 ps, met in every mode and corner; clk insertion 4.01 ns (slow) | clocks |
+| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.281 ns (func and bist, slow); hold met, worst +0.074 ns (fast, every mode); removal +0.292 ns (fast), recovery +1.570 ns (slow); root gate enables +1.378 ns setup, +0.497 ns hold | `signoff run`, slack |
+| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | all 34 egress outputs meet setup (worst +0.926 ns, `egress_data[31]`, slow) and hold (worst +0.132 ns, `egress_first`, fast); scan outputs in shift mode met (worst hold +0.235 ns, `egress_data[18]`, fast); `ingress_credit` setup +0.434 ns | slack, output_setup, output_hold |
+| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | **port skew 0.536 ns** at `credit_taken_reg` (clk, slow, func and bist), 0.135 ns on ingress_clk; clock pin slew 50.7 ps; clk port register mean 4.312 ns (slow) | clocks |
 | egress rate | at least 400 MB/s | 400.00 MB/s | bench `workload`, RTL |
 | packer rate | LANES x 100 MHz | 800 MB/s (LANES = 8) | bench `backlog`, RTL |
-| size | about 29,000 instances | 29,555 core cells (4,447 flops, 2,066 delay cells, 977 diodes), 10 macros, 94 pads | final database |
-| core utilization | 52% at the outline | 52% placed, 54.7% routed (tree, repairs and diodes) | placement and final database |
+| size | about 29,000 instances | 29,615 standard cells without fill (4,447 flops, 2,135 delay cells, 624 diodes, 4,341 tie cells), 10 macros, 94 pads | final database |
+| core utilization | 52% at the outline | 52% placed, 55% routed (tree, repairs and diodes) | placement and final database |
 | flops behind a clock gate | at least 95% | 97.1% (4,317 of 4,447 flops, 138 gates) | `scripts/gating_check`, final database |
 | scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 22 of clk (141 to 142 flops), 8 of ingress_clk (147 to 148), 2 of ring_clk (77) | `scripts/scan_shift_sim`, final netlist |
-| idle power | at most 15% of full load | 11.7% (2.556 of 21.835 mW standard-cell power) | `scripts/power_figures`, final netlist and parasitics |
-| quarter-load power | at most 40% of full load | 35.9% (10.205 of 28.396 mW core power) | as above |
-| BIST power | no more than full load | 81.2% of full-load core power (23.051 mW, of which 14.972 mW in the macros) | as above |
-| static IR drop | at most 1.6% per rail | 0.16% (1.98 mV) worst rail, fed at the supply pads; own estimate 0.40% on VDD and 0.38% on VSS with sources on the pad links (`scripts/ir_budget`) | `signoff run`, ir; `scripts/ir_budget` |
+| idle power | at most 15% of full load | 11.9% (2.646 of 22.203 mW standard-cell power) | `scripts/power_figures`, final netlist and parasitics |
+| quarter-load power | at most 40% of full load | 36.1% (10.389 of 28.764 mW core power) | as above |
+| BIST power | no more than full load | 80.9% of full-load core power (23.280 mW, of which 14.972 mW in the macros) | as above |
+| static IR drop | at most 1.6% per rail (2% at 1.25 times full load) | sign-off 0.162% on VDD (1.94 mV) and 0.164% on VSS (1.97 mV), fed at the supply pads; own estimate 0.33% on VDD and 0.30% on VSS with sources on the pad links | `signoff run`, ir; `scripts/ir_budget` |
 | SRAM enables | only on accessed cycles | no enabled cycle without an access on any of the ten macros, functional and BIST ports | `scripts/gating_check` |
 | BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported | `scripts/bist_netlist_sim`, final netlist |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 | mutants |
-| DRC | clean | clean: no marker in the back-end, front-end, wells, density and extra decks, rule group 0 included (69 min) | drc |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 16 of 20 (80%) | mutants |
+| DRC | clean | **1 marker**: M2Fil.h (Metal2 and its fill under 25% in the 800 um window at (800, 1200)); every other rule of every deck clean (103 min) | drc |
 | LVS | clean | 25 of 25 items pass | lvs |
-| antenna | clean | no net over the rule | antenna |
-| electrical | Liberty's slew and capacitance | 3 pins over slew (2.522 ns against 2.507) and 9 over capacitance (worst 392.5 fF against 300), slow corner, all on the nets of nine delay cells that hold repair made of design repair's buffers | electrical |
+| antenna | clean | no net over the rule (the 16 mA output pads' inputs have no gate area in their LEF and are not checked) | antenna |
+| electrical | Liberty's slew, capacitance and fanout | **1 pin over capacitance**: `place4187/X` 600.7 fF (at most 600), slow corner; every slew and fanout limit met | electrical |
+| hand-off views | LEF, Liberty by corner, SDC by mode, equal to the built ones | the committed views equal the built ones (7 of 7); every view reads back, and the SDC views time within 0.07 ns of sign-off in every mode and corner | rebuilt; `make views-readback` |
 
 Closed:
 
@@ -71,29 +83,31 @@ Closed:
 - Constraints for `func`, `shift` and `bist` with port budgets from the clock pins; the flow SDC.
 - Synthesis, floorplan at the frozen outline, pad ring with bond pads, power grid, 32 scan chains shared among
   the domains by their flops, placement with the egress registers at their pads, the clock tree balanced on
-  global routes with SRAM branches 1 ns ahead, an egress branch with the forwarded clock, port registers
-  held to their mean and the credit register off the tree, global and detailed routing, the ECO on the routed
-  database (extracted repairs, scan-leg delay cells, antenna diodes), fill cells, final views, the GDS with the
-  kit's seal ring and tiled fill.
-- From run `release`: the root gate setup, the four hold misses and the removal miss, the scan output hold in
-  shift mode, port skew and clock pin slew, and the antenna net are met in `close`. The DRC markers of
-  `release` (TV2.b, Pad.fR, TM1.b) are gone, and every deck finished.
-- Sign-off checks that pass in `close`: lock, size, design, structure, placement, equiv, rtl, crossings,
-  bench, coverage, mutants, gatesim, grid, parasitics, corners, constrained, exceptions, sdc, power, ir,
-  macros, routing, lvs and goals, and antenna, drc and clocks on every item but the stale rows.
+  global routes with SRAM branches ahead, an egress branch that gives the forwarded clock its lead, global and
+  detailed routing, the scripted ECO on the routed database (extracted repairs, scan-leg delay cells, antenna
+  diodes and buffers), fill cells, final views, the GDS with the kit's seal ring and tiled fill, and the
+  hand-off views (`make views`), committed where small and confirmed by sign-off's `rebuilt` check.
+- The misses of run `close`: output hold at `egress_first` (now +0.132 ns) and the slew and capacitance misses
+  on the bank write nets are met in `final`.
+- The project's own checks on the final netlist and database: scan shift of all 32 chains, four-state
+  simulation, BIST on all ten macros with an injected fail, power by state, gating and SRAM enables, and the
+  static drop per rail.
 
 Open (each in `signoff/pending` with its figure):
 
-- **Output hold at `egress_first`** (slack): -0.014 ns at the fast corner. The 16 mA pad rises 0.34 ns slower
-  than it falls into 2 pF, so the forwarded clock needs about 0.25 ns of lead on its branch, which the egress
-  branch does not give yet. Setup of the egress outputs has +0.536 ns to spare.
-- **Electrical**: 3 slew and 9 capacitance pins on the bank write data and mask nets, driven by nine delay
-  cells that hold repair at global route resized from design repair's buffers, which the ECO cannot size up.
-- **Stale pending rows**: the antenna, drc and clocks checks of `close` passed on the layout and failed only
-  on the rows of `release` in `signoff/pending`, which had not been removed before the run. They are removed
-  now, so the next full run judges them against the new list.
-- Both fixes above are described in the run record and were not run. The tree stage still leaves buffers
-  without a load when it moves a port register twice; the route stage removes them.
+- **DRC** M2Fil.h in one 800 um window: Metal2 fill in `scripts/fill_gds.py` must reach 25% there, or the
+  router's Metal2 use must; the next GDS needs the fill step and DRC again.
+- **Port skew** at `credit_taken_reg` (0.536 ns against 0.5, slow corner). The fix is in the tree stage: hold
+  the port registers to the mean of the registers that sign-off counts, leaving out the egress pad registers,
+  which ride the forwarded clock's branch, with a window narrower than 0.15 ns for the estimate's error. It
+  needs the tree and every later stage again.
+- **Capacitance** at `place4187/X` (600.7 fF against 600). The fix is a margin in the ECO's last limit check,
+  or a larger driver for the long nets of placement repair.
+- **Release 1.0**: `signoff run --release` needs an empty pending list; it was not run. The views in `views/`
+  are those of run `final`.
+- The ECO stage stopped twice in this run (delay cells taken as fanout buffers; an antenna at an SRAM pin) and
+  was fixed and run again from the route stage's database; no run has gone from an empty folder to sign-off
+  at commit 996c618 or later without a stop.
 
 ## Layout of the repository
 
@@ -107,7 +121,7 @@ Open (each in `signoff/pending` with its figure):
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `scripts/` | the floorplan and scan check, netlist simulations, power, gating and drop scripts, the hold cell report, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `views/` | the committed hand-off views: LEF, Liberty by corner, SDC by mode, written by `make views` |
+| `views/` | the committed hand-off views of run `final`: LEF, Liberty by corner, SDC by mode, written by `make views` |
 | `doc/` | plan, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 
@@ -133,9 +147,11 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make views-readback` | reads every view back and sets its slacks beside the sign-off run's (`SIGNOFF_REPORT=...`) |
 | `make views-commit` | copies the built LEF, Liberty and SDC into `views/` |
 | `make views-record` | size and SHA-256 of the GDS and each SPEF |
+| `make pinout RUN="..."` | writes `doc/pinout.rst` from the final database and the pad list, and fails where they disagree |
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
-| `make signoff` | every stage to GDS, then `signoff run` (every check, all modes and corners) and the project's own checks; about 3 h at 8 threads |
+| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; about 4.5 h at 8 threads from an empty folder (run `final`) |
+| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending |
 
 The test command, which CI runs, is:
 
