@@ -19,7 +19,8 @@ The design is **not signed off**, and release 1.0 has not been made. Run `final`
 first full run's misses*, section *Run final*) is a full `make signoff THREADS=8` in the project's own checkout
 from an empty build folder, started at commit 187937c. Its ECO stage was fixed twice and run again, each time
 from the route stage's database, and every stage from the ECO on ran at commit 996c618. Its sign-off ran at
-commit 37b5f0d, which adds the run's hand-off views and lists its two misses in `signoff/pending`, and ended with
+commit 37b5f0d, after the run's hand-off views were committed (1455664) and its first two misses listed in
+`signoff/pending`, and ended with
 
     SIGNOFF FAIL genet_fmt (not signed off): 27 passed; failed: drc; open: clocks, electrical; not applicable: frozen, levels, faults, record
 
