@@ -16,6 +16,18 @@ set hold_margin 0.05
 set scan_margin 0.10
 set slew_margin 20
 set cap_margin 25
+# A driver whose extracted load lies within this share of Liberty's limit is
+# sized up as if it were over it. Run final ended with place4187/X at 600.7 fF
+# against 600 at the slow corner on the same extraction that the ECO had
+# read, with the kit's newer Liberty in the ECO and the platform's in
+# sign-off, so a check with no margin passed it.
+set cap_limit_share 0.95
+# A register on a port path whose clock arrives later than this past its
+# clock's mean at either corner gets its own clock branch one level higher.
+# The specification's port skew is 0.5 ns; the mean and the arrival are
+# those of the sign-off helper (midway between early and late, all registers
+# of the clock, macros aside).
+set port_window 0.45
 
 # SHIFT MODE SESSIONS
 # Shift timing is read in a session of its own, one corner at a time. The
@@ -62,6 +74,42 @@ proc limit_violators {} {
     } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
       lappend found $kind $pin
     }
+  }
+  return $found
+}
+
+# Pins whose extracted load exceeds share of Liberty's capacitance limit, as
+# kind and pin pairs like limit_violators. Pins of pad cells are left out:
+# their loads are the board's.
+proc near_capacitance_limit {share} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 200 -verbose -digits 4
+  set text [sta::redirect_string_end]
+  set found {}
+  set pin ""
+  set limit ""
+  set read 0
+  foreach line [split $text \n] {
+    if {[regexp {^Pin (\S+) } $line -> pin]} {
+      set limit ""
+      incr read
+    } elseif {[regexp {^max capacitance\s+([-0-9.]+)\s*$} $line -> limit]} {
+    } elseif {[regexp {^capacitance\s+([-0-9.]+)\s*$} $line -> value]} {
+      if {$pin == "" || $limit == ""} {
+        utl::error FLW 77 "unparsed capacitance report line: $line"
+      }
+      set object [get_pins -quiet $pin]
+      if {$object == ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $object]]
+      if {$value > $share * $limit && ![[$inst getMaster] isPad]} {
+        lappend found capacitance $pin
+      }
+    }
+  }
+  if {!$read} {
+    utl::error FLW 79 "the capacitance report names no pin"
   }
   return $found
 }
@@ -329,7 +377,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set upsized 0
 set driver_buffers 0
 set driven {}
-foreach {kind pin} [limit_violators] {
+set near_limit [near_capacitance_limit $cap_limit_share]
+puts "drivers within [expr {round((1 - $cap_limit_share) * 100)}]% of the capacitance limit: [expr {[llength $near_limit] / 2}]"
+foreach {kind pin} [concat [limit_violators] $near_limit] {
   set object [get_pins -quiet $pin]
   if {$object == ""} {
     continue
@@ -362,6 +412,153 @@ foreach {kind pin} [limit_violators] {
   }
 }
 puts "limit fixes: $upsized sized up, $driver_buffers driver buffers"
+
+# PORT REGISTERS
+# The tree stage holds each port register near the mean of its own set on
+# global-route estimates. On the extracted database of run final, the egress
+# credit register, which sits at its pad in the far corner from the tree,
+# arrived 0.536 ns after the mean of all clk registers at the slow corner
+# (the specification allows 0.5). A register later than port_window past the
+# mean at either corner has its own chain of single-load clock buffers
+# followed up to the shared net it hangs from; the head of that chain then
+# takes its clock from the net one stage above, which skips one buffer
+# stage, and the driver of that net is sized to sg13g2_buf_16 for the added
+# wire. A register without a chain of its own, or whose new net would drive
+# more than eight loads, is left and reported.
+source /opt/signoff/sdc.tcl
+
+proc db_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc db_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# The registers reached from each port through at most eight levels of
+# logic, forwards from an input and backwards from an output. That holds
+# every register that the sign-off check counts in some mode, and a few more.
+set skipped_ports {clk ingress_clk ring_clk egress_clk rst_n ingress_rst_n ring_rst_n scan_en test_mode}
+
+proc is_sequential {inst} {
+  return [expr {[$inst findITerm CLK] != "NULL" || [$inst findITerm GATE] != "NULL"}]
+}
+
+proc is_flop {inst} {
+  return [expr {[$inst findITerm CLK] != "NULL" && [$inst findITerm Q] != "NULL"}]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $skipped_ports || [$bterm getNet] == "NULL"} {
+    continue
+  }
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  for {set level 0} {$level <= 8 && [llength $pending]} {incr level} {
+    set next {}
+    foreach net $pending {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$bterm getIoType] == "INPUT" && [$iterm isInputSignal]} {
+          if {[is_flop $inst]} {
+            dict set port_registers [$inst getName] 1
+          } elseif {![is_sequential $inst]} {
+            foreach out [$inst getITerms] {
+              if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+                lappend next [$out getNet]
+              }
+            }
+          }
+        } elseif {[$bterm getIoType] != "INPUT" && [$iterm isOutputSignal]} {
+          if {[is_flop $inst]} {
+            dict set port_registers [$inst getName] 1
+          } elseif {![is_sequential $inst]} {
+            foreach in [$inst getITerms] {
+              if {[$in isInputSignal] && [$in getNet] != "NULL" && ![[$in getNet] isSpecial]} {
+                lappend next [$in getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+}
+
+proc port_lateness {} {
+  global port_registers
+  set late [dict create]
+  foreach clock {clk ingress_clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+      utl::error FLW 78 "no clock arrivals for $clock: the clock is ideal or reaches no register"
+    }
+    dict for {pin corners} $pins {
+      set inst [file dirname [sta::get_full_name $pin]]
+      if {![dict exists $port_registers $inst]} {
+        continue
+      }
+      set worst -1e9
+      dict for {corner time} $corners {
+        set worst [expr {max($worst, ($time - [dict get $means $corner]) * 1e9)}]
+      }
+      dict set late $inst $worst
+    }
+  }
+  return $late
+}
+
+set port_moves 0
+dict for {name lateness} [port_lateness] {
+  if {$lateness <= $port_window} {
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm CLK]
+  set net [$iterm getNet]
+  set head NULL
+  set driver [db_driver $net]
+  while {$driver != "NULL" && [is_clock_buffer [$driver getInst]] && [db_loads $net] == 1} {
+    set head [$driver getInst]
+    set net [[$head findITerm A] getNet]
+    set driver [db_driver $net]
+  }
+  set upper NULL
+  if {$driver != "NULL" && [is_clock_buffer [$driver getInst]]} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$head == "NULL" || $upper == "NULL" || [db_loads $upper] >= 8} {
+    puts [format "port register %s: %.3f ns past the mean, left (no chain of its own or no room above)" $name $lateness]
+    continue
+  }
+  set upper_driver [[db_driver $upper] getInst]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $upper
+  if {[is_clock_buffer $upper_driver] && [[$upper_driver getMaster] getName] != "sg13g2_buf_16"} {
+    replace_cell [get_cells [$upper_driver getName]] sg13g2_buf_16
+  }
+  puts [format "port register %s: %.3f ns past the mean, chain head %s moved from %s to %s" \
+    $name $lateness [$head getName] [$net getName] [$upper getName]]
+  incr port_moves
+}
+puts "port registers: [dict size $port_registers], $port_moves moved"
 
 # SCAN LEGS
 # The legs that the shift mode session found short of the margin get the
@@ -468,6 +665,12 @@ foreach corner {fast typ slow} {
 read_corner_spef $eco_spef
 set slacks_after [corner_slacks]
 set limits_after [violator_counts]
+set handle [open $report_dir/5_eco_port_registers.rpt w]
+puts $handle "port registers: worst clock arrival past their clock's mean over both corners, ns"
+dict for {name lateness} [port_lateness] {
+  puts $handle [format "%8.3f %s" $lateness $name]
+}
+close $handle
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/5_eco_setup.rpt
@@ -500,6 +703,8 @@ foreach master [lsort [dict keys $added]] {
   puts $handle [format "  %-24s %5d" $master [dict get $added $master]]
 }
 puts $handle "cells resized: $resized"
+puts $handle "drivers within [expr {round((1 - $cap_limit_share) * 100)}]% of the capacitance limit: [expr {[llength $near_limit] / 2}]"
+puts $handle "port registers given a clock branch one stage higher: $port_moves"
 puts $handle "drivers sized up over slew or capacitance: $upsized"
 puts $handle "drivers buffered over slew or capacitance: $driver_buffers"
 puts $handle "delay cells on scan legs: $scan_cells"
