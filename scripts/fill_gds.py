@@ -25,10 +25,10 @@ def shapes_of(layer, datatype, skip_cells=()):
     return region
 
 
-def fill(name, area, pitch_x, pitch_y, shapes):
+def fill(name, area, pitch_x, pitch_y, shapes, origin=db.Point(0, 0)):
     """Repeats a tile of pitch_x by pitch_y um over area, wherever the whole tile fits, and adds its shapes
     to the top cell. shapes lists the fill boxes of the tile as (layer, left, bottom, right, top) in um.
-    Returns the part of area that no tile covers."""
+    The tiles stand on one grid from origin. Returns the part of area that no tile covers."""
     tile = layout.create_cell("fill_" + name)
     holder = layout.create_cell("fill_holder_" + name)
     layers = set()
@@ -36,7 +36,7 @@ def fill(name, area, pitch_x, pitch_y, shapes):
         layers.add(layer)
         tile.shapes(layout.layer(layer, 22)).insert(db.Box(um(left), um(bottom), um(right), um(upper)))
     remaining = db.Region()
-    holder.fill_region(area, tile.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), db.Point(0, 0),
+    holder.fill_region(area, tile.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), origin,
                        remaining, db.Vector(0, 0), None)
     for layer in sorted(layers):
         index = layout.layer(layer, 22)
@@ -92,22 +92,38 @@ remaining = fill("Activ", chip - keep_out, 15.2, 6.0,
 fill("Activ_only", remaining, 7.0, 7.2, [(1, 1.0, 1.1, 6.0, 6.1)])
 
 # METALS
-# Bars of 5 by 2 um, 1 um apart, then squares of 1 um in what the bars
-# leave. Both keep 0.5 um from the layer's own shapes, just over the 0.42 um
-# that the rules ask. Wider keep-outs leave the routed core under its 25%
-# window minimum, because most gaps between routes are narrower than a bar
-# with its margins. The bars fill 56% of open ground, which keeps a window
-# with little metal of its own under the 75% maximum. The SRAMs take Metal1
-# to Metal4 whole, so their outlines stand for their shapes there.
+# Bars of 5 by 2 um, 1 um apart, in open ground, where they keep 1 um from
+# the layer's own shapes (0.5 um of keep-out and 0.5 um of margin in their
+# tile). The bars fill 56% of open ground, which keeps a window with little
+# metal of its own under the 75% maximum. Squares of 1 um, 0.44 um apart,
+# then fill what the bars leave: their keep-out of 0.22 um and their margin
+# of 0.22 um in the tile hold them 0.44 um from the layer's shapes, just over
+# the 0.42 um that the rules ask for fill to metal and fill to fill. They
+# stand first on one grid, then on the same grid shifted by half a pitch in
+# the gaps that the first one missed. In run final, whose squares kept 0.75 um from the
+# layer's shapes on one grid, the routed core left Metal2 with its fill at
+# 24.7% in the window at (400, 800) um against the 25% minimum, because most
+# gaps between routes were too narrow for a square with those margins.
+# The SRAMs take Metal1 to Metal4 whole, so their outlines stand for their
+# shapes there.
 trans = shapes_of(26, 0).sized(um(1.0))  # the TRANS layer keeps 1 um from metal fill
+square = 1.0
+square_gap = 0.44
+square_pitch = square + square_gap
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     if layer == 67:
-        keep_out = shapes_of(layer, 0) + shapes_of(layer, 2)
+        metal = shapes_of(layer, 0) + shapes_of(layer, 2)
     else:
-        keep_out = shapes_of(layer, 0, macros) + shapes_of(layer, 2, macros) + macro_outlines
-    keep_out = (keep_out + shapes_of(layer, 23) + shapes_of(160, 0)).sized(um(0.5)) + trans
-    remaining = fill(name, chip - keep_out, 6.0, 3.0, [(layer, 0.5, 0.5, 5.5, 2.5)])
-    fill(name + "_small", remaining, 1.5, 1.5, [(layer, 0.25, 0.25, 1.25, 1.25)])
+        metal = shapes_of(layer, 0, macros) + shapes_of(layer, 2, macros) + macro_outlines
+    metal += shapes_of(layer, 23) + shapes_of(160, 0)
+    bar_ground = chip - (metal.sized(um(0.5)) + trans)
+    remaining = fill(name, bar_ground, 6.0, 3.0, [(layer, 0.5, 0.5, 5.5, 2.5)])
+    bar_tiles = bar_ground - remaining
+    square_ground = chip - (metal.sized(um(square_gap / 2)) + trans) - bar_tiles
+    tile = [(layer, square_gap / 2, square_gap / 2, square_gap / 2 + square, square_gap / 2 + square)]
+    remaining = fill(name + "_small", square_ground, square_pitch, square_pitch, tile)
+    fill(name + "_gaps", remaining, square_pitch, square_pitch, tile,
+         origin=db.Point(um(square_pitch / 2), um(square_pitch / 2)))
 
 # TOP METALS
 # Squares of 10 um, 3 um from the grid, the ring and the pads.
