@@ -512,7 +512,8 @@ proc port_lateness {} {
       utl::error FLW 78 "no clock arrivals for $clock: the clock is ideal or reaches no register"
     }
     dict for {pin corners} $pins {
-      set inst [file dirname [sta::get_full_name $pin]]
+      # The database's name: the timer's escapes the brackets of bus bits.
+      set inst [[sta::sta_to_db_inst [$pin instance]] getName]
       if {![dict exists $port_registers $inst]} {
         continue
       }
