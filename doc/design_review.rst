@@ -6,8 +6,8 @@ reviewed again after the first fixes. Every finding below was shown with a
 failing case, and the plan and the interface specification carry its fix.
 R1 to R11 are from the first review and R12 to R17 from the second. Results
 on RTL are those of the testbench and its RTL assertions in the full sign-off
-run ``final`` (sign-off at commit 37b5f0d), which passed the bench, coverage and
-mutant checks. Results on the layout come from the same run's timing, crossings
+run ``closing`` (release 1.0, ``signoff run --release`` at commit cfb9c23), which
+passed the bench, coverage and mutant checks. Results on the layout come from the same run's timing, crossings
 and gate-level checks and from the project's own netlist scripts.
 
 .. list-table::
@@ -93,8 +93,8 @@ and gate-level checks and from the project's own netlist scripts.
      - BIST runs one macro at a time, selected by a mask.
      - bist run, power scripts on the BIST activity, final-netlist BIST
        simulation of all ten macros
-     - bist run passes on RTL; BIST core power is 81.2% of full load (23.051
-       against 28.396 mW) on the final netlist with extracted parasitics, and
+     - bist run passes on RTL; BIST core power is 80.9% of full load (23.297
+       against 28.782 mW) on the final netlist with extracted parasitics, and
        all ten macros pass in the final-netlist simulation
    * - R9
      - Two-word FIFO reads break the Gray pointer
@@ -127,8 +127,8 @@ and gate-level checks and from the project's own netlist scripts.
      - sign-off timing, hold at both corners, hold buffer count in the run
        record
      - met on every macro input at every corner. The SRAM clock pins lead
-       their registers by 0.89 to 1.00 ns at the slow corner, and 405 of the
-       final database's 2,015 hold cells sit on SRAM inputs
+       their registers by 0.89 to 1.00 ns at the slow corner (run ``close``), and
+       426 of the final database's 2,142 hold cells sit on SRAM inputs
    * - R12
      - Credits counted twice at the egress restart
      - A core reset while egress credits are in flight. The write channel

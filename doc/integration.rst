@@ -6,8 +6,9 @@ the recorder's controller on the register ring. These notes give what the board,
 partner chips must do. The pins, frames and registers are specified in *Genet-FMT interface*, and every pad
 with its place, cell, supply, budget and scan use is listed in *Genet-FMT pinout*.
 
-Figures are from run ``final`` (database of commit 996c618, sign-off at commit 37b5f0d) unless another run is
-named. The design is not signed off yet, and the items still open are listed at the end.
+Figures are from run ``closing`` (database written by the ECO of commit 00c2afd, equal to that of commit
+a83b74e; sign-off record at commit 106bb51, release run at commit cfb9c23) unless another run is named. The
+items still open are listed at the end.
 
 Package and pads
 ----------------
@@ -68,8 +69,8 @@ Supplies
 Every supply pad must be bonded. The static drop analysis feeds the core from all four VDD and VSS pads, and the
 I/O ring has only two pairs for 38 outputs.
 
-The current of each core supply pad comes from the static drop analysis of run ``final``'s sign-off
-(``make signoff-ir-summary`` on its folder). The analysis feeds each net at its four bond pads, so the current that
+The current of each core supply pad comes from the static drop analysis of run ``closing``'s release run
+(``scripts/signoff_ir_summary build/signoff/release``). The analysis feeds each net at its four bond pads, so the current that
 leaves a pad is the sum over the grid resistors that cross the pad's outline. It uses the sign-off power of the
 ``workload`` test at the typical corner, 24.20 mW in the core with the pads' own current left out.
 
@@ -85,7 +86,7 @@ leaves a pad is the sum over the grid resistors that cross the pad's outline. It
      - ``u_pad_vss_west``
      - 6.504 mA
    * - ``u_pad_vdd_south``
-     - 5.703 mA
+     - 5.700 mA
      - ``u_pad_vss_south``
      - 4.626 mA
    * - ``u_pad_vdd_east``
@@ -97,12 +98,12 @@ leaves a pad is the sum over the grid resistors that cross the pad's outline. It
      - ``u_pad_vss_north``
      - 3.846 mA
    * - total
-     - 20.190 mA
+     - 20.187 mA
      - total
      - 20.184 mA
 
 The totals agree with the analysis' own 24.20 mW at 1.2 V (20.167 mA). Our own full-load figure below is 18.9%
-higher (28.764 mW), which would put the busiest pad (``u_pad_vss_west``) near 7.7 mA. The worst static drop is
+higher (28.782 mW), which would put the busiest pad (``u_pad_vss_west``) near 7.7 mA. The worst static drop is
 1.97 mV (0.16%) against a limit of 1.6%.
 
 IOVDD and IOVSS were not analysed, because sign-off's drop check skips nets that feed no logic cell or macro.
@@ -113,7 +114,7 @@ is an upper bound only. Simultaneous switching of the 32 egress data outputs has
 Power
 -----
 
-Power by state comes from ``scripts/power_figures`` on the final netlist of run ``final`` with parasitics
+Power by state comes from ``scripts/power_figures`` on the final netlist of run ``closing`` with parasitics
 extracted from the final database, at the typical corner (1.2 V and 3.3 V, 25 C). Activity is recorded in a
 window of each testbench run without cell delays, so glitch power is left out. Core is standard cells plus
 macros, all of it on VDD. VDD current is the core power at 1.2 V.
@@ -130,35 +131,35 @@ macros, all of it on VDD. VDD current is the core power at 1.2 V.
      - VDD current
    * - full load
      - 64-byte random records, egress at its full rate
-     - 22.203 mW
+     - 22.221 mW
      - 6.561 mW
-     - 28.764 mW
+     - 28.782 mW
      - 35.727 mW
      - 24.0 mA
    * - quarter load
      - ingress at a quarter of the pad rate, 64-byte records
-     - 9.464 mW
+     - 9.477 mW
      - 0.925 mW
-     - 10.389 mW
+     - 10.402 mW
      - 13.633 mW
      - 8.7 mA
    * - idle
      - stream stopped, every clock running, the ring polling STATUS
-     - 2.646 mW
+     - 2.655 mW
      - 0.007 mW
-     - 2.653 mW
+     - 2.662 mW
      - 4.292 mW
      - 2.2 mA
    * - BIST
      - March C- on the macros, one at a time
-     - 8.308 mW
+     - 8.325 mW
      - 14.972 mW
-     - 23.280 mW
+     - 23.297 mW
      - 4.167 mW
      - 19.4 mA
 
-Idle standard-cell power is 11.7% of full load (limit 15%), quarter-load core power 35.9% (limit 40%) and BIST
-core power 81.2% (limit 100%). Power in scan shift was not measured.
+Idle standard-cell power is 11.9% of full load (limit 15%), quarter-load core power 36.1% (limit 40%) and BIST
+core power 80.9% (limit 100%). Power in scan shift was not measured.
 
 Clocks
 ------
@@ -206,11 +207,11 @@ the clock edge at our pin, and an output does not change before it.
    * - Ports
      - Clock
      - Budget
-     - Margin in run ``final``
+     - Margin in run ``closing``
    * - ``ingress_valid``, ``ingress_control``, ``ingress_data``
      - ``ingress_clk``
      - input 4.5 ns
-     - setup +0.281 ns (slow), hold +0.074 ns (fast)
+     - setup +0.290 ns (slow), hold +0.074 ns (fast)
    * - ``ingress_credit``
      - ``ingress_clk``
      - output 5.0 ns
@@ -222,7 +223,7 @@ the clock edge at our pin, and an output does not change before it.
    * - ``egress_credit``
      - ``egress_clk``
      - input 4.5 ns
-     - setup +1.306 ns (slow); hold met
+     - setup +1.068 ns (slow); hold met
    * - ``ring_in``, ``ring_out``, ``ring_irq``
      - ``ring_clk``
      - 16 ns each way
@@ -311,9 +312,9 @@ The tester must:
 - let each scan input settle within 20 ns after the clock edge, and strobe each scan output in the last 20 ns
   before the next edge. The scan outputs are timed against ``egress_clk``, which keeps toggling in shift.
 
-A full load or unload takes 148 shift cycles (7.4 us at 20 MHz). In run ``final`` all 32 chains shift in and
+A full load or unload takes 148 shift cycles (7.4 us at 20 MHz). In run ``closing`` all 32 chains shift in and
 out of the final netlist at 50 ns (``scripts/scan_shift_sim``), and shift-mode hold of the scan outputs is met
-with +0.175 ns at ``egress_data[13]`` (fast corner) except the ``egress_first`` miss below. Capture (test mode
+with +0.236 ns at ``egress_data[18]`` (fast corner) and more at every other scan output. Capture (test mode
 with ``scan_en`` low) is not a sign-off mode, and no test patterns have been generated.
 
 Memory BIST
@@ -365,7 +366,7 @@ The ring master runs BIST as follows:
 #. Write 0x4 to IRQ_STATUS.
 
 A bank takes about 20,500 core cycles and a table about 10,300. In the final-netlist simulation of run
-``final`` (``scripts/bist_netlist_sim``) all ten macros pass in 184,326 core cycles (1.84 ms at 100 MHz), from
+``closing`` (``scripts/bist_netlist_sim``) all ten macros pass in 184,326 core cycles (1.84 ms at 100 MHz), from
 the CONTROL write to ``ring_irq``, with BIST_RESULT 0x8000_0000. The result path can be checked in the
 field with INJECT, which inverts one expected bit on every compare of the marked macros. The same simulation
 with INJECT 0x120 reads 0x8000_0120, so the FAIL bits of bank 5 and table A set as they must.
@@ -375,17 +376,12 @@ FIFO reads resume two cycles after BIST ends. BIST leaves the buffer contents ch
 Limits and open items
 ---------------------
 
-- **Port skew**: the egress credit register is clocked 0.536 ns after the mean of the clk port registers at
-  the slow corner, against the specification's 0.5 ns. Its input ``egress_credit`` still meets setup by
-  1.306 ns at the slow corner, so the partner sees no change to its budget; the miss is open in the sign-off
-  list until the tree stage holds the register closer.
-- **Electrical**: one net, ``place4187/X``, carries 600.7 fF against Liberty's 600 fF at the slow corner. It is
-  inside the core and does not touch a pin.
-- **DRC**: one density marker (M2Fil.h, Metal2 and its fill under 25% in one 800 um window) in the GDS of
-  run ``final``. It does not change the pinout or the package.
-- **Not signed off**: run ``final`` ended with SIGNOFF FAIL on the DRC marker, with the two items above open
-  (section *Run final* of the run record *Closure of the first full run's misses*). Release 1.0 has not been
-  made.
+- **Sign-off**: release 1.0 (commit cfb9c23) passed ``signoff run --release`` on the database of run
+  ``closing`` (run record *Release 1.0*). That run leaves the kit's extra DRC rules out above 10,000 cells;
+  they last ran on the GDS of run ``final`` and were not run on the released GDS.
+- **Port skew margin**: ``queue_data[3][57]_reg`` is clocked 0.456 ns after the mean of the clk registers at
+  the slow corner, 44 ps inside the specification's 0.5 ns. The budgets at the pins above are met with their
+  margins.
 - **I/O supply**: IOVDD and IOVSS currents and simultaneous switching of the outputs are not analysed.
 - **Board edges and loads**: the timing holds for 2 pF per output and the ``sg13g2_buf_4`` input edge only.
 - **Test**: capture is not timed as a mode of its own and no test patterns exist. Scan shift has been

@@ -84,27 +84,29 @@ sign-off record. Without a report the rows say NOT COMPARED and the verdict is n
 The read-back times with the kit's standard-cell Liberty, revision 0.1.4, as the flow does. Sign-off reads the
 copy in the OpenROAD flow's platform, revision 0.1.3. With that copy in its place the read-back gave the
 sign-off figures of run ``close`` exactly (0.2648 ns setup and 0.1702 ns hold in ``func`` at the slow corner),
-so the remaining difference is the library. The views of run ``final`` against its sign-off figures, in ns
-(``make views-readback`` with ``SIGNOFF_REPORT`` on the report of the run's ``signoff run --record --only``,
-whose slack figures are those of its full sign-off run):
+so the remaining difference is the library. The views of run ``closing`` against its sign-off figures, in ns
+(``make views-readback`` with ``SIGNOFF_REPORT`` on the report of the run's ``signoff run --record --only``):
 
 ======  ===============  =======  ========  =======  ========
 mode    corner           setup    sign-off  hold     sign-off
 ======  ===============  =======  ========  =======  ========
-func    slow_1p08V_125C  0.2262   0.2811    0.2010   0.2501
-func    fast_1p32V_m40C  2.9650   2.9672    0.0489   0.0743
-shift   slow_1p08V_125C  5.7430   5.8094    0.2011   0.2501
-shift   fast_1p32V_m40C  8.4581   8.5016    0.0489   0.0743
-bist    slow_1p08V_125C  0.2262   0.2811    0.2010   0.2501
-bist    fast_1p32V_m40C  2.9650   2.9672    0.0489   0.0743
+func    slow_1p08V_125C  0.2394   0.2897    0.1758   0.2134
+func    typ_1p20V_25C    2.1603   2.1629    0.1028   0.1307
+func    fast_1p32V_m40C  2.9650   2.9672    0.0491   0.0713
+shift   slow_1p08V_125C  5.7429   5.8094    0.1758   0.2134
+shift   typ_1p20V_25C    7.4740   7.5254    0.1028   0.1306
+shift   fast_1p32V_m40C  8.4581   8.5016    0.0491   0.0713
+bist    slow_1p08V_125C  0.2394   0.2897    0.1758   0.2134
+bist    typ_1p20V_25C    2.1603   2.1629    0.1028   0.1307
+bist    fast_1p32V_m40C  2.9650   2.9672    0.0491   0.0713
 ======  ===============  =======  ========  =======  ========
 
-The other read-backs of run ``final``: the GDS reads in KLayout with top cell ``genet_fmt``, a box of
+The other read-backs of run ``closing``: the GDS reads in KLayout with top cell ``genet_fmt``, a box of
 2994.72 um square and 58 layers with shapes; the LEF gives a macro of that size with 86 pins and 94 ports, one
-on each bond pad; each Liberty model has 86 pins and 168 arc sets; both netlists link with 29,801 instances
-(59,230 supply pin connections in ``genet_fmt_pwr.v``); each SPEF annotates 28,563 of 29,147 drivers, the
-other 584 on nets without wire. The SPEF read-back was seen to fail on a copy whose slow SPEF lacked three
-nets (``587 of 29147 drivers unannotated, 3 of them on wired nets``).
+on each bond pad; each Liberty model has 86 pins and 168 arc sets; both netlists link with 29,816 instances
+(59,260 supply pin connections in ``genet_fmt_pwr.v``); each SPEF annotates 28,564 of 29,148 drivers, the
+other 584 on nets without wire. The SPEF read-back was seen to fail, in run ``final``, on a copy whose slow
+SPEF lacked three nets (``587 of 29147 drivers unannotated, 3 of them on wired nets``).
 
 Committed views
 ---------------
@@ -113,14 +115,14 @@ Committed views
 names ``make views`` and its script, and none holds a date, host or path of a run, so two builds of one
 database give equal files. ``make views-commit`` copies the built ones into ``views/``, and the sign-off check
 ``rebuilt`` compares the committed files with the built ones. The committed views are those of run
-``final``.
+``closing`` (commit eaba5b7).
 
 The GDS, the netlists and the SPEF are never committed. ``make views-record`` prints the size and SHA-256 of
 the GDS and of each SPEF for the release record.
 
-For run ``final`` (``make views-record``)::
+For run ``closing`` (``make views-record``)::
 
-    genet_fmt.gds                      246584850 bytes  sha256 5624ff3407f36a901864b84ed1117e9aa66ef42e79a2e22b7b7809ae9fb23b73
-    genet_fmt_slow_1p08V_125C.spef      34906279 bytes  sha256 c1ecafd927e367815316d8da3a089d1bf2d330290a01581154f7c243ec90db32
-    genet_fmt_typ_1p20V_25C.spef        34906276 bytes  sha256 4f5877e3a747b70976c9a6d001b989bd37f5ef38237bba033860d07415b71187
-    genet_fmt_fast_1p32V_m40C.spef      34906279 bytes  sha256 dc35f37913c4b4f9021d41e5515e5a9d82e92ccd458c88e03b94170243683182
+    genet_fmt.gds                      275239230 bytes  sha256 cdb2ed9f1d9724e96c0e0a56dc99daf96f35f635f0cb57a8a7cd59e2106e6bb6
+    genet_fmt_slow_1p08V_125C.spef      34905923 bytes  sha256 fbe5645761c5ad63d03d316d9e6185c299a495d406405d045f63a49efba736ac
+    genet_fmt_typ_1p20V_25C.spef        34905920 bytes  sha256 31ebafa69d1e5875a0bb83c47add48f0e692dbb5fa7f729ce8484b36c1199155
+    genet_fmt_fast_1p32V_m40C.spef      34905923 bytes  sha256 b4ee76ba09deca2ffccc5b9edbc03d0c8a3130de0983f9eb00546878c2d7a162

@@ -8,8 +8,9 @@ started at commit 45ec5f7 with ``build/`` linked to an empty folder and an empty
 commit 6a325b1 after three stops in the route stage. The section *How run close ran* at the end gives each
 stop and which stage ran at which commit.
 
-The section *Run final* at the end gives the closing run, ``final``, which carries the fixes for what
-``close`` left open, and its figures beside those of ``close`` for each class.
+The section *Run final* gives the run ``final``, which carries the fixes for what ``close`` left open, and its
+figures beside those of ``close`` for each class. The section *Run closing* at the end gives the closing run,
+``closing``, which fixes the three misses of ``final`` from its route database on and was released as 1.0.
 
 Timing figures are sign-off's, per mode and corner with extracted parasitics and 5% derates, unless a stage
 report is named.
@@ -810,3 +811,153 @@ What went unchecked in run final
 - The cause of the M2Fil.h marker was not traced: neither the Metal2 use of the routed database in that window
   nor the fill shapes that ``scripts/fill_gds.py`` put there were measured.
 - ``signoff run --release`` was not run, since three items are open.
+
+Run closing
+-----------
+
+Run ``closing`` takes the three misses of run ``final`` at their causes, from the route stage's database of
+run ``final`` on: the ECO, the final stage, the GDS, the views and sign-off ran again, and nothing before the
+ECO changed. It ran in the project's own checkout on the build folder of run ``final``.
+
+- **Capacitance** (commit 00c2afd): ``place4187/X`` had 600.7 fF against 600 in sign-off, while the ECO's own
+  count passed it. Both read the same extraction (the net's total is 0.533846 pF, scaled by 1.12 at the slow
+  corner, in the ECO's SPEF and in sign-off's); the ECO reads the kit's newer Liberty and sign-off the
+  platform's, and its check had no margin. The ECO now also sizes up each driver whose extracted load lies
+  within 5% of its Liberty limit, from ``report_check_types -max_capacitance -max_count 200 -verbose``, and
+  stops if that report names no pin.
+- **Port skew** (commits 00c2afd and a83b74e): sign-off measures each register on a port path against the
+  mean clock arrival of all the clock's registers, midway between early and late (the helper that the SDC
+  sources). The record of run ``final`` had named the wrong cause: the 56 clk port registers of sign-off do
+  include the 34 egress pad registers, and the mean is that of all 4,447 registers. ``credit_taken_reg`` sits
+  at its pad in the far corner, 1.4 mm of clock wire from its branch of the tree, and arrived 0.536 ns past
+  the mean at the slow corner; ``queue_data[3][57]_reg`` was next at 0.456 ns. The ECO now measures the
+  registers within eight levels of logic of a port with the same helper, and a register more than 0.45 ns past
+  the mean at either corner has its own chain of single-load clock buffers followed up to the shared net it
+  hangs from; the chain's head then takes its clock from the net one stage above, and that net's driver is
+  sized to ``sg13g2_buf_16``. In ``closing`` it moved ``credit_taken_reg`` (0.533 ns in the ECO's own measure)
+  and ``u_bank_2.bist_fail_reg`` (0.463 ns, a register that sign-off does not count), and left
+  ``queue_data[3][57]_reg`` (0.458 ns), whose upper net already drives eight loads.
+- **Metal2 density** (commit 106bb51): ``scripts/fill_gds.py`` placed its 1 um squares on one grid, each tile
+  held 0.5 um off the layer's shapes with the square 0.25 um inside it, so every square kept 0.75 um from the
+  routes (and every bar 1.0 um), and most gaps between routes were too narrow. Measured on the GDS of run
+  ``final``, the window at (400, 800) um had 18.14% of Metal2 from the layout and 6.55% from fill (24.69%,
+  equal to the DRC marker's 24.693%). The squares now keep 0.44 um from the layer's shapes and from each other
+  (the rules ask 0.42), and a second grid, half a pitch off, fills the gaps that the first one misses. On
+  the sealed GDS of run ``final``, the new Metal2 fill gives that window 27.05%, and no 800 um window of
+  Metal2 lies lower. The kit's density deck (``density.drc``) on a trial of the same GDS, with a third pass
+  that chose each gap's own grid (more fill than the committed script), reported no marker in 33 minutes;
+  that pass took 15 minutes a layer and was dropped.
+
+How run closing ran
+^^^^^^^^^^^^^^^^^^^
+
+``make finish THREADS=8`` at commit 00c2afd ran the ECO from the route database of run ``final`` and the final
+stage after it. ``make views THREADS=8`` at commit 106bb51 then wrote the GDS with the new fill and the hand-off
+views, and ``make views-commit`` gave commit eaba5b7. The ECO's measure of the port registers matched only
+names without brackets (the timer escapes them); commit a83b74e fixes that, and the ECO of that commit, run
+again on a copy of the route database in a folder of its own, wrote a ``5_eco.odb`` equal byte for byte to the
+one of the run and named ``queue_data[3][57]_reg`` as left. The ECO's stamp was renewed to the content of
+commit a83b74e without a rerun of the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (slow corner unless named)
+   * - ECO (commit 00c2afd; equal at a83b74e)
+     - on extracted parasitics, setup +0.430 ns and hold -0.588 ns (fast -0.573 ns) before, setup +0.239 ns and
+       hold +0.176 ns (fast +0.049 ns) after, with the egress ports left out; Liberty's limits: 2 slew and 2
+       capacitance pins before, none after; 5 drivers within 5% of the capacitance limit, 4 sized up and 2
+       buffered; 2 port registers given a branch one stage higher; 110 delay cells (34 on scan legs), 50
+       diodes, 28 ``sg13g2_buf_4`` and 9 ``sg13g2_buf_8``, 7 cells resized; antenna nets 1 before, 17 and 2 in
+       two rounds, none after; no routing marker; 2,969 s
+   * - ECO's own port register report
+     - worst 0.360 ns (``u_bank_2.bist_fail_reg``), ``credit_taken_reg`` 0.288 ns past the clk mean
+       (``5_eco_port_registers.rpt``, both corners)
+   * - final
+     - 29,630 standard cells without fill (4,447 flops, 2,135 delay cells, 638 diodes, 4,341 tie cells),
+       10 macros, 94 pads; 586,470 um2 of standard cells
+   * - GDS
+     - 275,239,230 bytes, against 246,584,850 in ``final``; the GDS stage took about 38 minutes,
+       most of it in the metal fill, against 12 for the final and GDS stages of ``final``
+   * - hold cells (``make hold-cells``)
+     - 2,142 (ingress 51, SRAM 426, crossings 34, scan 1,425, other 206), as in ``final`` but for three cells
+       that changed class
+
+Sign-off of run closing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run --record --only bench,design,size,structure,constrained,exceptions,slack,electrical,clocks,power,routing,placement``
+at commit 106bb51 (the three rows of run ``final`` still in ``signoff/pending``; the views, which it does not
+read, were committed beside it in eaba5b7) took 7 minutes and passed every item of clocks and electrical;
+each of the two checks failed only on its row::
+
+    fail pending/*: nothing fails under the pending row genet_fmt:clocks: remove the row
+    fail pending/*: nothing fails under the pending row genet_fmt:electrical: remove the row
+
+Its figures went into ``runs/signoff.csv``, and the three rows came out of ``signoff/pending`` (commit cfb9c23;
+the drc row with them, for the release run to judge the new fill). ``make release THREADS=8`` then ran
+``signoff run --release`` at that commit from 20:18 to 21:16, every check of the configuration with the
+release bars (the DRC check without the kit's extra rules, which a release run leaves out above 10,000
+cells), beside ``make netlist-sims power-figures gating-check ir-budget``. It found every stage and
+the views up to date by their stamps. Its verdict::
+
+    SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``final``
+     - ``closing``
+   * - setup, worst (slow)
+     - +0.281 ns
+     - +0.290 ns (``ingress_data[29]`` to ``capture_data[29]_reg/D``, func and bist)
+   * - hold, worst (fast)
+     - +0.074 ns
+     - +0.071 ns (``g_bank[7].data_q[46]_reg`` to bank 7's ``A_DIN[46]``, every mode)
+   * - egress outputs, worst
+     - setup +0.926 ns (``egress_data[31]``, slow); hold +0.132 ns (``egress_first``, fast)
+     - the same
+   * - removal and recovery, worst
+     - removal +0.292 ns (fast), recovery +1.570 ns (slow)
+     - removal +0.332 ns (fast), recovery +1.417 ns (slow)
+   * - scan output hold in shift, worst (fast)
+     - +0.235 ns (``egress_data[18]``)
+     - +0.236 ns (``egress_data[18]``), all 32 met
+   * - port skew, clk (slow)
+     - 0.536 ns at ``credit_taken_reg`` (at most 0.5)
+     - 0.456 ns at ``queue_data[3][57]_reg``; ``credit_taken_reg`` no longer the worst
+   * - clock pin slew (typical)
+     - 50.7 ps
+     - 50.5 ps
+   * - electrical (slow)
+     - 1 capacitance pin over, ``place4187/X`` 600.7 fF (at most 600)
+     - none over; worst capacitance ``place5258/X`` 275.7 fF (at most 300)
+   * - DRC
+     - 1 marker, M2Fil.h, 103 min
+     - no marker in the kit's main deck (591 rules) and density deck, 58 min; the kit's extra decks, which a release run leaves out above 10,000 cells, not run
+   * - LVS, antenna, ir
+     - pass
+     - pass (LVS 25 of 25, ir VDD 0.161% and VSS 0.164%)
+
+What went unchecked in run closing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- No stage before the ECO ran again. The tree stage still balances its own set of port registers on
+  global-route estimates, and the ECO corrects the two that sign-off's measure finds late. A run from an empty
+  folder at commit a83b74e would run the same stages with the same scripts, and was not run; the ECO of that
+  commit was run again on the route database, and wrote a database equal to the run's.
+- ``make signoff`` itself, with ``signoff run --record`` over every check, did not run at this commit: the
+  record came from ``--only`` on the twelve checks that give its figures, and every check ran in the release
+  run. The project's own checks ran as their make targets beside it.
+- ``queue_data[3][57]_reg`` stays 0.456 ns past the clk mean at the slow corner, 44 ps inside the limit; the
+  ECO leaves it because its upper net already drives eight loads.
+- The fill now takes most of the GDS stage's 38 minutes, since both square passes run on every metal layer.
+- The release run left the kit's extra rules out, as it does above 10,000 cells (section *Extra rules on the GDS
+  of run closing*).
+
+Extra rules on the GDS of run closing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit's extra decks were not run on the GDS of run ``closing``.

@@ -1,16 +1,17 @@
-Final analyses on run final
-===========================
+Final analyses on run closing
+=============================
 
 Beside sign-off, the final run record needs power in the four states of the specification, static drop per
 rail with each supply pad's current, clock gating and the SRAM enables, and the BIST of the ten macros in a
-simulation of the final netlist. This record gives them for run ``final``, the closing run (run record
-*Closure of the first full run's misses*, section *Run final*), and every figure in it is from that run unless
-run ``close`` is named.
+simulation of the final netlist. This record gives them for run ``closing``, the closing run (run record
+*Closure of the first full run's misses*, section *Run closing*), and every figure in it is from that run unless
+run ``final`` or ``close`` is named.
 
-The scripts ran as the project's own checks of ``make signoff THREADS=8`` at commit 37b5f0d, beside
-``signoff run``, on the final database and netlist of the run (``build/pnr/6_final.odb`` and ``6_final.v``,
-written at commit 996c618). Sign-off's own figures are from the same run's ``build/signoff/full``. The script
-changes and the checks seen to fail below were made on run ``close``, whose figures this record first gave.
+The scripts ran as ``make netlist-sims power-figures gating-check ir-budget THREADS=8`` at commit cfb9c23,
+beside ``signoff run --release``, on the final database and netlist of the run (``build/pnr/6_final.odb`` and
+``6_final.v``, written by the ECO of commit 00c2afd and equal to what commit a83b74e writes). Sign-off's own
+figures are from the same run's ``build/signoff/release``. The script changes and the checks seen to fail
+below were made on run ``close``, whose figures this record first gave.
 
 Script changes
 --------------
@@ -52,7 +53,8 @@ Each command ran in the project's folder with ``build/`` on a folder of its own,
      - the same on a copy with the BIST data input of bank 2 tied low
      - 32 s
 
-On the final run the same commands are ``make ir-budget gating-check bist-sim``, ``make signoff-ir-summary`` and
+On run ``closing`` the same commands are ``make ir-budget gating-check bist-sim`` (within ``make netlist-sims
+power-figures gating-check ir-budget``), ``scripts/signoff_ir_summary build/signoff/release`` and
 ``scripts/bist_netlist_sim build/pnr/6_final.v --self-test``.
 
 Power by state
@@ -63,7 +65,7 @@ parasitics extracted in the session with the kit's OpenRCX rules and propagated 
 the final netlist in Verilator over one window of a testbench run, taken as the difference of two runs of one
 seed, one stopped where the window opens and one where it closes. The window of each state is read back from
 the testbench's ``WINDOW`` lines, and its length must agree with the duration of its activity file. Every pin
-of the design (91,211) was annotated in each state.
+of the design (91,227) was annotated in each state.
 
 .. list-table::
    :header-rows: 1
@@ -76,37 +78,37 @@ of the design (91,211) was annotated in each state.
      - core
    * - idle (ring polling, link up)
      - 90 to 4,090 (0.90 to 40.90 us), 40.00 us
-     - 2.646 mW
+     - 2.655 mW
      - 0.007 mW
      - 4.292 mW
-     - 2.653 mW
+     - 2.662 mW
    * - quarter load (one fill period of a half)
      - 8,417 to 39,101 (84.17 to 391.01 us), 306.84 us
-     - 9.464 mW
+     - 9.477 mW
      - 0.925 mW
      - 13.633 mW
-     - 10.389 mW
+     - 10.402 mW
    * - full load (second to third dataset start)
      - 16,119 to 24,311 (161.19 to 243.11 us), 81.92 us
-     - 22.203 mW
+     - 22.221 mW
      - 6.561 mW
      - 35.727 mW
-     - 28.764 mW
+     - 28.782 mW
    * - BIST (March test of bank 7)
      - 1,085 to 21,567 (10.85 to 215.67 us), 204.82 us
-     - 8.308 mW
+     - 8.325 mW
      - 14.972 mW
      - 4.167 mW
-     - 23.280 mW
+     - 23.297 mW
 
 The script's verdicts::
 
-    PASS idle standard-cell power: 2.646 mW, 11.9% of full-load standard-cell power 22.203 mW (limit 15%)
-    PASS quarter-load core power: 10.389 mW, 36.1% of full-load core power 28.764 mW (limit 40%)
-    PASS bist core power: 23.280 mW, 80.9% of full-load core power 28.764 mW (limit 100%)
+    PASS idle standard-cell power: 2.655 mW, 11.9% of full-load standard-cell power 22.221 mW (limit 15%)
+    PASS quarter-load core power: 10.402 mW, 36.1% of full-load core power 28.782 mW (limit 40%)
+    PASS bist core power: 23.297 mW, 80.9% of full-load core power 28.782 mW (limit 100%)
 
 Each window is the one of run ``close``, since the bench and its seed did not change. Sign-off's power check
-gives 50.66 mW at full load (26.43 mW of it in the pads) over the whole workload run of 584 us, where our full-load window is one dataset period.
+gives 50.65 mW at full load (26.43 mW of it in the pads) over the whole workload run of 584 us, where our full-load window is one dataset period.
 
 Static drop
 -----------
@@ -121,13 +123,13 @@ TopMetal2. ``scripts/signoff_ir_summary`` reads its ``report.json``, the solver 
 current files of ``ir/``, and it fails unless the worst pin of the voltage file is the point that the check
 reported and the source currents add up to the cells' current within 2%::
 
-    VDD: pass 0.16158 % (at most 1.6), 1.94 mV at clock_local11940 (1283.48, 1137.33) (report.json)
-    IR VDD sources 20.190 mA in all, cells draw 20.167 mA (24.20 mW at 1.2 V)
-    VSS: pass 0.16417 % (at most 1.6), 1.97 mV at clkbuf_1_1_0_core_clk (1706.16, 1851.81) (report.json)
+    VDD: pass 0.1615 % (at most 1.6), 1.94 mV at clock_local11940 (1283.48, 1137.33) (report.json)
+    IR VDD sources 20.187 mA in all, cells draw 20.167 mA (24.20 mW at 1.2 V)
+    VSS: pass 0.164 % (at most 1.6), 1.97 mV at clkbuf_1_1_0_core_clk (1706.16, 1851.81) (report.json)
     IR VSS sources 20.184 mA in all, cells draw 20.167 mA (24.20 mW at 1.2 V)
 
-Our estimate (``scripts/ir_budget``) solves each rail at 28.80 mW (28.764 mW, the core power of the full-load
-window of run ``final``), with two sources for each supply pad, on the core ring's links next to it where they
+Our estimate (``scripts/ir_budget``) solves each rail at 28.80 mW (28.782 mW, the core power of the full-load
+window of run ``closing``), with two sources for each supply pad, on the core ring's links next to it where they
 cross the pad row.
 
 .. list-table::
@@ -138,16 +140,16 @@ cross the pad row.
      - drop at 1.25 times
      - worst point
    * - VDD, sign-off
-     - 1.939 mV (0.162%)
-     - 2.424 mV (0.202%)
+     - 1.938 mV (0.161%)
+     - 2.422 mV (0.202%)
      - (1283.48, 1137.33) um, ``clock_local11940``, 13 um below bank 6
    * - VDD, estimate
      - 3.92 mV (0.33%)
      - 4.90 mV (0.41%)
      - (1133.74, 911.47) um, ``clock_stage_clk__28048_12975``, 220 um from bank 4, the nearest macro
    * - VSS, sign-off
-     - 1.970 mV (0.164%)
-     - 2.462 mV (0.205%)
+     - 1.968 mV (0.164%)
+     - 2.460 mV (0.205%)
      - (1706.16, 1851.81) um, ``clkbuf_1_1_0_core_clk``, 8 um above bank 3
    * - VSS, estimate
      - 3.66 mV (0.30%)
@@ -168,7 +170,7 @@ highest (VDD) or lowest (VSS) potential of the grid, so every resistor that leav
 and the sum of the currents over those resistors is the source's current. Sign-off's solver leaves out the
 resistors into its pin nodes, so for sign-off we sum the current that crosses the edge of each pin box on any
 layer, which is right where no wire runs through the box. In both cases the sources must add up to the cells'
-current within 2%, which they do (23.971 mA on each rail against 24.000 mA for the estimate of run ``final``).
+current within 2%, which they do (23.985 mA on each rail against 24.000 mA for the estimate of run ``closing``).
 
 .. list-table::
    :header-rows: 1
@@ -181,43 +183,43 @@ current within 2%, which they do (23.971 mA on each rail against 24.000 mA for t
    * - ``u_pad_vdd_west``
      - 5.088 mA
      - 6.360 mA
-     - 4.437 mA
-     - 5.546 mA
+     - 4.440 mA
+     - 5.550 mA
    * - ``u_pad_vdd_south``
-     - 5.703 mA
-     - 7.129 mA
-     - 8.652 mA
-     - 10.815 mA
+     - 5.700 mA
+     - 7.125 mA
+     - 8.655 mA
+     - 10.819 mA
    * - ``u_pad_vdd_east``
      - 4.638 mA
      - 5.797 mA
-     - 4.206 mA
-     - 5.258 mA
+     - 4.209 mA
+     - 5.261 mA
    * - ``u_pad_vdd_north``
      - 4.761 mA
      - 5.951 mA
-     - 6.676 mA
-     - 8.345 mA
+     - 6.682 mA
+     - 8.353 mA
    * - ``u_pad_vss_west``
      - 6.504 mA
      - 8.130 mA
-     - 7.387 mA
-     - 9.233 mA
+     - 7.390 mA
+     - 9.238 mA
    * - ``u_pad_vss_south``
      - 4.626 mA
      - 5.782 mA
-     - 5.647 mA
-     - 7.059 mA
+     - 5.649 mA
+     - 7.061 mA
    * - ``u_pad_vss_east``
      - 5.208 mA
      - 6.510 mA
-     - 6.007 mA
-     - 7.508 mA
+     - 6.011 mA
+     - 7.514 mA
    * - ``u_pad_vss_north``
      - 3.846 mA
      - 4.807 mA
-     - 4.930 mA
-     - 6.163 mA
+     - 4.935 mA
+     - 6.169 mA
 
 The two analyses share the current unevenly in different ways, because sign-off feeds each pad at its bond pad
 and we feed the links beside it, at 24.20 against 28.80 mW.
@@ -316,17 +318,16 @@ final netlist, once as it is and once with a fail injected on mask bits 5 and 8 
 
     PASS BIST with mask 3ff: result 80000000, DONE set, FAIL 000, 184326 core cycles
     PASS BIST with mask 3ff and inject 120: result 80000120, DONE set, FAIL 120, 184326 core cycles
-    bist_netlist_sim: 5 passed, 0 failed in 68 s
+    bist_netlist_sim: 5 passed, 0 failed in 56 s
 
-On run ``close``, its self-test ties ``A_BIST_DIN`` of bank 2 low in a copy of the netlist and passes only when bank 2 alone fails::
+On run ``closing``, its self-test ties ``A_BIST_DIN`` of bank 2 low in a copy of the netlist and passes only when bank 2 alone fails::
 
     FAIL BIST with mask 3ff: result 80000004, expected DONE and FAIL 000, 184326 core cycles
     FAIL BIST with mask 3ff and inject 120: result 80000124, expected DONE and FAIL 120, 184326 core cycles
     PASS on the tied copy the run without injection reports BIST_RESULT 80000004, DONE with FAIL of bank 2 alone
-    bist_netlist_sim: 4 passed, 0 failed in 32 s
+    bist_netlist_sim: 4 passed, 0 failed in 63 s
 
-Gating, the enable counts and the BIST results of run ``final`` equal those of run ``close``. The self-test
-was not run again on the final netlist of run ``final``.
+Gating, the enable counts and the BIST results of run ``closing`` equal those of runs ``final`` and ``close``.
 
 Checks seen to fail
 -------------------

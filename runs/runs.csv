@@ -30,3 +30,6 @@ global_route_final,187937c,global route,0.246,0.000,-0.761,0,,,closure.rst
 route_final,187937c,detailed route,,,,0,0,,closure.rst
 eco_final,996c618,eco,0.226,0.000,0.049,0,0,,closure.rst
 signoff_final,37b5f0d,sign-off,0.281,,0.074,0,1,586307,closure.rst
+eco_closing,00c2afd,eco,0.239,0.000,0.049,0,0,,closure.rst
+signoff_closing,106bb51,sign-off,0.290,,0.071,0,,586470,closure.rst
+release_1_0,cfb9c23,release,0.290,,0.071,0,0,586470,release.rst

@@ -9,37 +9,28 @@ has 94 pads and ten SRAM macros on a die of 2994.72 um square.
 
 ![Final layout](doc/images/genet_fmt_routed.png)
 
-*Final layout of run `final` (database of commit 996c618): pad ring with bond pads, the ten SRAM macros (blue),
-the cell rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by
+*Final layout of run `closing` (database of commit a83b74e): pad ring with bond pads, the ten SRAM macros
+(blue), the cell rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by
 `scripts/chip_image.py` from the final DEF.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Run `final` (run record *Closure of the
-first full run's misses*, section *Run final*) is a full `make signoff THREADS=8` in the project's own checkout
-from an empty build folder, started at commit 187937c. Its ECO stage was fixed twice and run again, each time
-from the route stage's database, and every stage from the ECO on ran at commit 996c618. Its sign-off ran at
-commit 37b5f0d, after the run's hand-off views were committed (1455664) and its first two misses listed in
-`signoff/pending`, and ended with
+Genet-FMT is **signed off** as release 1.0, at commit cfb9c23. `make release THREADS=8` ran `signoff run
+--release` at that commit on the database of run `closing`, from 20:18 to 21:16 on 2026-12-21 (run record
+*Release 1.0*), with nothing in `signoff/pending`, and ended
 
-    SIGNOFF FAIL genet_fmt (not signed off): 27 passed; failed: drc; open: clocks, electrical; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
 
-Three misses are open. The two that `signoff run --only` found before the full run are in `signoff/pending`
-with their figures and causes; the DRC marker was found by the full run and is listed in `signoff/pending` now:
+Run `closing` (run record *Closure of the first full run's misses*, section *Run closing*) took the three
+misses of run `final` at their causes and ran again from the route database of run `final`: the ECO
+(commit 00c2afd, equal byte for byte at a83b74e), the final stage, the GDS with the new fill (106bb51), the
+views (committed in eaba5b7), the record (`signoff run --record --only` on the twelve checks that give its
+figures, at 106bb51, committed in cfb9c23) and the release run. The commits after cfb9c23 change only
+documents, the layout picture and the generated pinout table.
 
-- **DRC** (drc): one marker of M2Fil.h, the minimum of Metal2 and its fill (25%) in the 800 x 800 um window
-  reported at (800, 1200) um. Run `close` had none there; the routing of this run leaves that window with
-  less Metal2 than the tiled fill of `scripts/fill_gds.py` makes up.
-- **Port skew** (clocks): the egress credit register `credit_taken_reg` is clocked 0.536 ns after the mean of
-  the 56 clk port registers at the slow corner, against 0.5. The tree stage held it within 0.146 ns of the
-  mean of its own 74 port registers on global-route estimates, a set that includes the 34 egress pad
-  registers, which now hang two stages below the egress tap and which sign-off does not count.
-- **Capacitance** (electrical): `place4187/X`, a `sg13g2_buf_2` from placement repair that drives one gate
-  across the core, has 600.7 fF against Liberty's 600 fF at the slow corner. The ECO's own extraction put it
-  under the limit, and its check has no margin.
-
-Every other sign-off check passes, and every timing check meets in all three modes and corners. Because the
-pending list is not empty, `signoff run --release` was not run. `runs/signoff.csv` holds this run's figures.
+The release run ran the kit's main deck (591 rules) and its density deck, with no marker. It leaves the kit's
+extra rules out for a design above 10,000 cells; they last ran on the GDS of run `final`, with the old fill,
+and were not run on the released GDS.
 
 - **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*). One change
   after the freeze, called for by the slack report of run `release`, gives each root gate a register for its
@@ -47,32 +38,34 @@ pending list is not empty, `signoff run --release` was not run. `runs/signoff.cs
   first full run's misses*).
 - **Outline**: the placed area of the frozen RTL, 2.714 mm2 with the macros, gives at 52% a core of
   2284.32 x 2283.12 um and a die of 2994.72 um square, which the specification's limits hold as a goal.
-- Figures below come from run `final` unless another run is named. Timing is sign-off's, per mode and corner
-  with extracted parasitics and 5% derates.
+- Figures below come from run `closing` unless another run is named: timing, clocks, electrical and the
+  record from its `signoff run --record --only` (commit 106bb51), every other check from its
+  `signoff run --release` (commit cfb9c23), and the project's own checks from their make targets on
+  the same database. Timing is sign-off's, per mode and corner with extracted parasitics and 5% derates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.281 ns (func and bist, slow); hold met, worst +0.074 ns (fast, every mode); removal +0.292 ns (fast), recovery +1.570 ns (slow); root gate enables +1.378 ns setup, +0.497 ns hold | `signoff run`, slack |
-| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | all 34 egress outputs meet setup (worst +0.926 ns, `egress_data[31]`, slow) and hold (worst +0.132 ns, `egress_first`, fast); scan outputs in shift mode met (worst hold +0.235 ns, `egress_data[18]`, fast); `ingress_credit` setup +0.434 ns | slack, output_setup, output_hold |
-| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | **port skew 0.536 ns** at `credit_taken_reg` (clk, slow, func and bist), 0.135 ns on ingress_clk; clock pin slew 50.7 ps; clk port register mean 4.312 ns (slow) | clocks |
+| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.290 ns (func and bist, slow); hold met, worst +0.071 ns (fast, every mode); removal +0.332 ns (fast), recovery +1.417 ns (slow); root gate enables +1.349 ns setup, +0.497 ns hold | `signoff run`, slack |
+| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | all 34 egress outputs meet setup (worst +0.926 ns, `egress_data[31]`, slow) and hold (worst +0.132 ns, `egress_first`, fast); scan outputs in shift mode met (worst hold +0.236 ns, `egress_data[18]`, fast); `ingress_credit` setup +0.434 ns | slack, output_setup, output_hold |
+| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.456 ns at `queue_data[3][57]_reg` (clk, slow), 0.135 ns on ingress_clk; clock pin slew 50.5 ps; clk mean arrival 4.311 ns (slow) | clocks |
 | egress rate | at least 400 MB/s | 400.00 MB/s | bench `workload`, RTL |
 | packer rate | LANES x 100 MHz | 800 MB/s (LANES = 8) | bench `backlog`, RTL |
-| size | about 29,000 instances | 29,615 standard cells without fill (4,447 flops, 2,135 delay cells, 624 diodes, 4,341 tie cells), 10 macros, 94 pads | final database |
+| size | about 29,000 instances | 29,630 standard cells without fill (4,447 flops, 2,135 delay cells, 638 diodes, 4,341 tie cells), 10 macros, 94 pads | final database |
 | core utilization | 52% at the outline | 52% placed, 55% routed (tree, repairs and diodes) | placement and final database |
 | flops behind a clock gate | at least 95% | 97.1% (4,317 of 4,447 flops, 138 gates) | `scripts/gating_check`, final database |
 | scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 22 of clk (141 to 142 flops), 8 of ingress_clk (147 to 148), 2 of ring_clk (77) | `scripts/scan_shift_sim`, final netlist |
-| idle power | at most 15% of full load | 11.9% (2.646 of 22.203 mW standard-cell power) | `scripts/power_figures`, final netlist and parasitics |
-| quarter-load power | at most 40% of full load | 36.1% (10.389 of 28.764 mW core power) | as above |
-| BIST power | no more than full load | 80.9% of full-load core power (23.280 mW, of which 14.972 mW in the macros) | as above |
-| static IR drop | at most 1.6% per rail (2% at 1.25 times full load) | sign-off 0.162% on VDD (1.94 mV) and 0.164% on VSS (1.97 mV), fed at the supply pads; own estimate 0.33% on VDD and 0.30% on VSS with sources on the pad links | `signoff run`, ir; `scripts/ir_budget` |
+| idle power | at most 15% of full load | 11.9% (2.655 of 22.221 mW standard-cell power) | `scripts/power_figures`, final netlist and parasitics |
+| quarter-load power | at most 40% of full load | 36.1% (10.402 of 28.782 mW core power) | as above |
+| BIST power | no more than full load | 80.9% of full-load core power (23.297 mW, of which 14.972 mW in the macros) | as above |
+| static IR drop | at most 1.6% per rail (2% at 1.25 times full load) | sign-off 0.161% on VDD (1.94 mV) and 0.164% on VSS (1.97 mV), fed at the supply pads; own estimate 0.33% on VDD and 0.30% on VSS with sources on the pad links | `signoff run`, ir; `scripts/ir_budget` |
 | SRAM enables | only on accessed cycles | no enabled cycle without an access on any of the ten macros, functional and BIST ports | `scripts/gating_check` |
-| BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported | `scripts/bist_netlist_sim`, final netlist |
+| BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported; the self-test on a copy with bank 2's BIST data tied low fails bank 2 alone | `scripts/bist_netlist_sim`, final netlist |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 16 of 20 (80%) | mutants |
-| DRC | clean | **1 marker**: M2Fil.h (Metal2 and its fill under 25% in the 800 um window at (800, 1200)); every other rule of every deck clean (103 min) | drc |
+| DRC | clean | no marker in the kit's main deck (591 rules) and density deck (58 min, release run); the kit's extra rules were not run on the released GDS | drc |
 | LVS | clean | 25 of 25 items pass | lvs |
 | antenna | clean | no net over the rule (the 16 mA output pads' inputs have no gate area in their LEF and are not checked) | antenna |
-| electrical | Liberty's slew, capacitance and fanout | **1 pin over capacitance**: `place4187/X` 600.7 fF (at most 600), slow corner; every slew and fanout limit met | electrical |
+| electrical | Liberty's slew, capacitance and fanout | met at every corner; worst capacitance 275.7 fF at `place5258/X` (at most 300), slow | electrical |
 | hand-off views | LEF, Liberty by corner, SDC by mode, equal to the built ones | the committed views equal the built ones (7 of 7); every view reads back, and the SDC views time within 0.07 ns of sign-off in every mode and corner | rebuilt; `make views-readback` |
 
 Closed:
@@ -85,30 +78,31 @@ Closed:
 - Synthesis, floorplan at the frozen outline, pad ring with bond pads, power grid, 32 scan chains shared among
   the domains by their flops, placement with the egress registers at their pads, the clock tree balanced on
   global routes with SRAM branches ahead, an egress branch that gives the forwarded clock its lead, global and
-  detailed routing, the scripted ECO on the routed database (extracted repairs, scan-leg delay cells, antenna
-  diodes and buffers), fill cells, final views, the GDS with the kit's seal ring and tiled fill, and the
-  hand-off views (`make views`), committed where small and confirmed by sign-off's `rebuilt` check.
-- The misses of run `close`: output hold at `egress_first` (now +0.132 ns) and the slew and capacitance misses
-  on the bank write nets are met in `final`.
+  detailed routing, the scripted ECO on the routed database (extracted repairs with a capacitance margin,
+  port-register clock branches against sign-off's mean, scan-leg delay cells, antenna diodes and buffers),
+  fill cells, final views, the GDS with the kit's seal ring and tiled fill, and the hand-off views
+  (`make views`), committed where small and confirmed by sign-off's `rebuilt` check.
+- The three misses of run `final`: the M2Fil.h density marker, the port skew at `credit_taken_reg` and the
+  capacitance at `place4187/X` (run record *Closure of the first full run's misses*, section *Run closing*).
 - The project's own checks on the final netlist and database: scan shift of all 32 chains, four-state
-  simulation, BIST on all ten macros with an injected fail, power by state, gating and SRAM enables, and the
-  static drop per rail.
+  simulation, BIST on all ten macros with an injected fail and the self-test, power by state, gating and SRAM
+  enables, and the static drop per rail.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- **DRC** M2Fil.h in one 800 um window: Metal2 fill in `scripts/fill_gds.py` must reach 25% there, or the
-  router's Metal2 use must; the next GDS needs the fill step and DRC again.
-- **Port skew** at `credit_taken_reg` (0.536 ns against 0.5, slow corner). The fix is in the tree stage: hold
-  the port registers to the mean of the registers that sign-off counts, leaving out the egress pad registers,
-  which ride the forwarded clock's branch, with a window narrower than 0.15 ns for the estimate's error. It
-  needs the tree and every later stage again.
-- **Capacitance** at `place4187/X` (600.7 fF against 600). The fix is a margin in the ECO's last limit check,
-  or a larger driver for the long nets of placement repair.
-- **Release 1.0**: `signoff run --release` needs an empty pending list; it was not run. The views in `views/`
-  are those of run `final`.
-- The ECO stage stopped twice in this run (delay cells taken as fanout buffers; an antenna at an SRAM pin) and
-  was fixed and run again from the route stage's database; no run has gone from an empty folder to sign-off
-  at commit 996c618 or later without a stop.
+- **No run from an empty folder at the release commit.** Synthesis to routing are those of run `final`
+  (commit 187937c), whose scripts have not changed since; the ECO of commit a83b74e, run again on that route
+  database, wrote a database equal byte for byte to the one that was signed off. `make signoff`, with
+  `signoff run --record` over every check, did not run at the release commit: the record came from `--only`,
+  and every check ran in the release run.
+- **Port skew margin**: `queue_data[3][57]_reg` is 0.456 ns past the clk mean at the slow corner, 44 ps inside
+  the limit. The tree stage still balances its own set of port registers on global-route estimates; the ECO
+  moves those that sign-off's measure finds more than 0.45 ns late, and leaves this one, whose upper net
+  already drives eight loads.
+- **Fill time**: the metal fill now takes about 38 minutes of the GDS stage, against about 8 before.
+- **Not analysed or not made**: capture-mode timing and test patterns, power in scan shift, the IOVDD and
+  IOVSS currents and simultaneous switching of the outputs (*Genet-FMT integration notes*, section *Limits
+  and open items*); mutant survivors 1, 28, 31, 95, 102, 105 and 111 stand at the bar.
 
 ## Layout of the repository
 
@@ -122,7 +116,7 @@ Open (each in `signoff/pending` with its figure):
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `scripts/` | the floorplan and scan check, netlist simulations, power, gating and drop scripts, the hold cell report, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `views/` | the committed hand-off views of run `final`: LEF, Liberty by corner, SDC by mode, written by `make views` |
+| `views/` | the committed hand-off views of run `closing`: LEF, Liberty by corner, SDC by mode, written by `make views` |
 | `doc/` | plan, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 
@@ -152,7 +146,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
 | `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; about 4.5 h at 8 threads from an empty folder (run `final`) |
-| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending |
+| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending; 58 min at 8 threads (release 1.0) |
 
 The test command, which CI runs, is:
 
