@@ -378,7 +378,7 @@ Limits and open items
 
 - **Sign-off**: release 1.0 (commit cfb9c23) passed ``signoff run --release`` on the database of run
   ``closing`` (run record *Release 1.0*). That run leaves the kit's extra DRC rules out above 10,000 cells;
-  they last ran on the GDS of run ``final`` and were not run on the released GDS.
+  a run of the DRC check alone ran them with every other deck on the released GDS, with no marker.
 - **Port skew margin**: ``queue_data[3][57]_reg`` is clocked 0.456 ns after the mean of the clk registers at
   the slow corner, 44 ps inside the specification's 0.5 ns. The budgets at the pins above are met with their
   margins.

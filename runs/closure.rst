@@ -936,7 +936,7 @@ the views up to date by their stamps. Its verdict::
      - none over; worst capacitance ``place5258/X`` 275.7 fF (at most 300)
    * - DRC
      - 1 marker, M2Fil.h, 103 min
-     - no marker in the kit's main deck (591 rules) and density deck, 58 min; the kit's extra decks, which a release run leaves out above 10,000 cells, not run
+     - no marker in the kit's main deck (591 rules) and density deck, 58 min; the kit's extra decks, which a release run leaves out above 10,000 cells, clean in a run of their own (863 rules, 5,658 s)
    * - LVS, antenna, ir
      - pass
      - pass (LVS 25 of 25, ir VDD 0.161% and VSS 0.164%)
@@ -960,4 +960,12 @@ What went unchecked in run closing
 Extra rules on the GDS of run closing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The kit's extra decks were not run on the GDS of run ``closing``.
+``signoff run signoff/genet_fmt.toml --only drc -j 8`` at commit d224d53, on the GDS of the release, ran
+every deck, the kit's extra rules among them, from 21:18 to 23:00. Each deck's report is empty, the fill rules
+of the extra decks (fill width, fill to fill and fill to TRANS on every metal) included::
+
+    PASS  drc          3 of 3 items passed, 5658 s
+    deck | ran 863 KLayout rules, density; markers in .../signoff/drc/drc
+
+The density deck, in this run and in the release run, found no window under its limits, so the M2Fil.h marker
+of run ``final`` is gone.

@@ -100,7 +100,7 @@ those of ``runs/signoff.csv``; the release run gave the same slack figures (``se
      - 27 of 30 (90%), 16 of 20 in control logic (80%)
      - mutants
    * - DRC
-     - no marker in the main and density decks (3,451 s); the kit's extra rules not run on this GDS
+     - no marker in the main and density decks (3,451 s); ``signoff run --only drc`` with the extra rules: 863 rules and density, no marker (5,658 s)
      - drc; ``signoff run --only drc``
    * - LVS
      - 25 of 25 items, 199,875 instances, 29,698 nets and 86 ports compared
@@ -129,7 +129,7 @@ What the release leaves open
 ----------------------------
 
 - The release run left the kit's extra rules out, as the sign-off command does for a release above 10,000
-  cells. They last ran on the GDS of run ``final``, whose fill kept 0.75 um or more from the metal, and were not run on the released GDS.
+  cells. ``signoff run --only drc`` at commit d224d53 ran them with every other deck on the released GDS, from 21:18 to 23:00: 863 rules and the density deck, no marker in any, in 5,658 s. That run is no release run, and its figures are not in the record.
 - No run went from an empty folder to sign-off at the release commit. Synthesis to routing are those of run
   ``final`` at commit 187937c, whose scripts did not change since; the ECO of commit a83b74e, run again on that
   route database, wrote a database equal byte for byte to the signed-off one.

@@ -29,8 +29,8 @@ figures, at 106bb51, committed in cfb9c23) and the release run. The commits afte
 documents, the layout picture and the generated pinout table.
 
 The release run ran the kit's main deck (591 rules) and its density deck, with no marker. It leaves the kit's
-extra rules out for a design above 10,000 cells; they last ran on the GDS of run `final`, with the old fill,
-and were not run on the released GDS.
+extra rules out for a design above 10,000 cells, so `signoff run --only drc` ran every deck (863 rules and
+density) on the same GDS at commit d224d53, from 21:18 to 23:00: no marker in any deck (5,658 s).
 
 - **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*). One change
   after the freeze, called for by the slack report of run `release`, gives each root gate a register for its
@@ -62,7 +62,7 @@ and were not run on the released GDS.
 | BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported; the self-test on a copy with bank 2's BIST data tied low fails bank 2 alone | `scripts/bist_netlist_sim`, final netlist |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 16 of 20 (80%) | mutants |
-| DRC | clean | no marker in the kit's main deck (591 rules) and density deck (58 min, release run); the kit's extra rules were not run on the released GDS | drc |
+| DRC | clean | no marker in any deck: the kit's 863 rules and density (`signoff run --only drc`, 5,658 s); the main deck and density also in the release run (3,451 s) | drc |
 | LVS | clean | 25 of 25 items pass | lvs |
 | antenna | clean | no net over the rule (the 16 mA output pads' inputs have no gate area in their LEF and are not checked) | antenna |
 | electrical | Liberty's slew, capacitance and fanout | met at every corner; worst capacitance 275.7 fF at `place5258/X` (at most 300), slow | electrical |
