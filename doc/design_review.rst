@@ -6,8 +6,8 @@ reviewed again after the first fixes. Every finding below was shown with a
 failing case, and the plan and the interface specification carry its fix.
 R1 to R11 are from the first review and R12 to R17 from the second. Results
 on RTL are those of the testbench and its RTL assertions in the full sign-off
-run ``closing`` (release 1.0, ``signoff run --release`` at commit cfb9c23), which
-passed the bench, coverage and mutant checks. Results on the layout come from the same run's timing, crossings
+run ``rebuild`` (release 1.0, ``make signoff`` from an empty folder and ``signoff run --release`` at commit
+18b0583, on databases equal to those of run ``closing``), which passed the bench, coverage and mutant checks. Results on the layout come from the same run's timing, crossings
 and gate-level checks and from the project's own netlist scripts.
 
 .. list-table::

@@ -7,8 +7,9 @@ partner chips must do. The pins, frames and registers are specified in *Genet-FM
 with its place, cell, supply, budget and scan use is listed in *Genet-FMT pinout*.
 
 Figures are from run ``closing`` (database written by the ECO of commit 00c2afd, equal to that of commit
-a83b74e; sign-off record at commit 106bb51, release run at commit cfb9c23) unless another run is named. The
-items still open are listed at the end.
+a83b74e; release run at commit cfb9c23) unless another run is named. Run ``rebuild`` at commit 18b0583
+built the same databases from an empty folder and passed ``make signoff`` and the release run, so every figure
+is also that of release 1.0. The items still open are listed at the end.
 
 Package and pads
 ----------------
@@ -376,9 +377,10 @@ FIFO reads resume two cycles after BIST ends. BIST leaves the buffer contents ch
 Limits and open items
 ---------------------
 
-- **Sign-off**: release 1.0 (commit cfb9c23) passed ``signoff run --release`` on the database of run
-  ``closing`` (run record *Release 1.0*). That run leaves the kit's extra DRC rules out above 10,000 cells;
-  a run of the DRC check alone ran them with every other deck on the released GDS, with no marker.
+- **Sign-off**: release 1.0 (commit 18b0583) passed ``make signoff`` from an empty folder and then
+  ``signoff run --release`` (run ``rebuild``, run record *Release 1.0*). The release run leaves the kit's
+  extra DRC rules out above 10,000 cells. The DRC check of ``make signoff`` ran them with every other deck,
+  with no marker.
 - **Port skew margin**: ``queue_data[3][57]_reg`` is clocked 0.456 ns after the mean of the clk registers at
   the slow corner, 44 ps inside the specification's 0.5 ns. The budgets at the pins above are met with their
   margins.

@@ -126,3 +126,8 @@ For run ``closing`` (``make views-record``)::
     genet_fmt_slow_1p08V_125C.spef      34905923 bytes  sha256 fbe5645761c5ad63d03d316d9e6185c299a495d406405d045f63a49efba736ac
     genet_fmt_typ_1p20V_25C.spef        34905920 bytes  sha256 31ebafa69d1e5875a0bb83c47add48f0e692dbb5fa7f729ce8484b36c1199155
     genet_fmt_fast_1p32V_m40C.spef      34905923 bytes  sha256 b4ee76ba09deca2ffccc5b9edbc03d0c8a3130de0983f9eb00546878c2d7a162
+
+Run ``rebuild`` (release 1.0, commit 18b0583) built every view equal to these, and a GDS that differs only in
+the dates of its library and structure headers::
+
+    genet_fmt.gds                      275239230 bytes  sha256 8cb130892ed2cbf1b7ee7267d82008bcda2a81611d4a108a5d59c8ec14fc2579

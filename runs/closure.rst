@@ -969,3 +969,11 @@ of the extra decks (fill width, fill to fill and fill to TRANS on every metal) i
 
 The density deck, in this run and in the release run, found no window under its limits, so the M2Fil.h marker
 of run ``final`` is gone.
+
+Run rebuild
+^^^^^^^^^^^
+
+The two items that run ``closing`` left unchecked were run at commit 18b0583, whose flow scripts equal those
+of a83b74e and whose sign-off inputs those of cfb9c23. ``make signoff THREADS=8`` from an empty folder (run
+``rebuild``) wrote every database of run ``closing`` again byte for byte, ran ``signoff run --record`` over
+every check with the project's own checks beside it, and ended SIGNOFF PASS (run record *Release 1.0*).

@@ -11,7 +11,9 @@ The scripts ran as ``make netlist-sims power-figures gating-check ir-budget THRE
 beside ``signoff run --release``, on the final database and netlist of the run (``build/pnr/6_final.odb`` and
 ``6_final.v``, written by the ECO of commit 00c2afd and equal to what commit a83b74e writes). Sign-off's own
 figures are from the same run's ``build/signoff/release``. The script changes and the checks seen to fail
-below were made on run ``close``, whose figures this record first gave.
+below were made on run ``close``, whose figures this record first gave. Run ``rebuild`` (run record
+*Release 1.0*) ran the same targets inside ``make signoff`` at commit 18b0583, on databases equal to these,
+and printed the same figures.
 
 Script changes
 --------------

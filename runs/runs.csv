@@ -33,3 +33,5 @@ signoff_final,37b5f0d,sign-off,0.281,,0.074,0,1,586307,closure.rst
 eco_closing,00c2afd,eco,0.239,0.000,0.049,0,0,,closure.rst
 signoff_closing,106bb51,sign-off,0.290,,0.071,0,,586470,closure.rst
 release_1_0,cfb9c23,release,0.290,,0.071,0,0,586470,release.rst
+rebuild,18b0583,sign-off (make signoff from an empty folder),0.290,,0.071,0,0,586470,release.rst
+release_1_0_rebuild,18b0583,release,0.290,,0.071,0,0,586470,release.rst

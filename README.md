@@ -9,28 +9,37 @@ has 94 pads and ten SRAM macros on a die of 2994.72 um square.
 
 ![Final layout](doc/images/genet_fmt_routed.png)
 
-*Final layout of run `closing` (database of commit a83b74e): pad ring with bond pads, the ten SRAM macros
-(blue), the cell rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by
-`scripts/chip_image.py` from the final DEF.*
+*Final layout of run `closing` (database of commit a83b74e, equal to that of run `rebuild`): pad ring with
+bond pads, the ten SRAM macros (blue), the cell rows shaded by logic density, and the clock nets on Metal4 and
+Metal5 (red). Drawn by `scripts/chip_image.py` from the final DEF.*
 
 ## Status
 
-Genet-FMT is **signed off** as release 1.0, at commit cfb9c23. `make release THREADS=8` ran `signoff run
---release` at that commit on the database of run `closing`, from 20:18 to 21:16 on 2026-12-21 (run record
-*Release 1.0*), with nothing in `signoff/pending`, and ended
+Genet-FMT is **signed off** as release 1.0, at commit 18b0583. From a clean checkout of that commit, with
+`build/` linked to an empty folder, `make signoff THREADS=8` built every stage, the GDS and the views, ran
+`signoff run --record` over every check with the project's own checks beside it, and ended SIGNOFF PASS (run
+`rebuild`, 23:23 on 2026-12-21 to 04:31 on 2026-12-22, 5 h 7 min). `make release THREADS=8` then ran `signoff
+run --release` on the same build with nothing in `signoff/pending`, from 03:11 to 04:05 on 2026-12-22 (run
+record *Release 1.0*). They ended
 
+    SIGNOFF PASS genet_fmt: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
+
+The record check is not compared in the run that writes the record. `make signoff` wrote `runs/signoff.csv`
+equal to the committed record, which the release run then compared.
 
 Run `closing` (run record *Closure of the first full run's misses*, section *Run closing*) took the three
 misses of run `final` at their causes and ran again from the route database of run `final`: the ECO
-(commit 00c2afd, equal byte for byte at a83b74e), the final stage, the GDS with the new fill (106bb51), the
-views (committed in eaba5b7), the record (`signoff run --record --only` on the twelve checks that give its
-figures, at 106bb51, committed in cfb9c23) and the release run. The commits after cfb9c23 change only
-documents, the layout picture and the generated pinout table.
+(commit 00c2afd, equal byte for byte at a83b74e), the final stage, the GDS with the new fill (106bb51) and the
+views (committed in eaba5b7), and passed its release run at commit cfb9c23. Run `rebuild` wrote the same
+databases, netlists, SPEF and views byte for byte at every stage; its GDS differs only in the dates of the
+structure headers. Commit 18b0583 differs from cfb9c23 only in documents, the layout picture and the
+generated pinout table.
 
-The release run ran the kit's main deck (591 rules) and its density deck, with no marker. It leaves the kit's
-extra rules out for a design above 10,000 cells, so `signoff run --only drc` ran every deck (863 rules and
-density) on the same GDS at commit d224d53, from 21:18 to 23:00: no marker in any deck (5,658 s).
+The release runs ran the kit's main deck (591 rules) and its density deck, with no marker. They leave the
+kit's extra rules out for a design above 10,000 cells. The DRC check of `make signoff` in run `rebuild` ran
+every deck (863 rules and density) with no marker (5,808 s), as `signoff run --only drc` had on the GDS of run
+`closing` (5,658 s).
 
 - **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*). One change
   after the freeze, called for by the slack report of run `release`, gives each root gate a register for its
@@ -38,10 +47,9 @@ density) on the same GDS at commit d224d53, from 21:18 to 23:00: no marker in an
   first full run's misses*).
 - **Outline**: the placed area of the frozen RTL, 2.714 mm2 with the macros, gives at 52% a core of
   2284.32 x 2283.12 um and a die of 2994.72 um square, which the specification's limits hold as a goal.
-- Figures below come from run `closing` unless another run is named: timing, clocks, electrical and the
-  record from its `signoff run --record --only` (commit 106bb51), every other check from its
-  `signoff run --release` (commit cfb9c23), and the project's own checks from their make targets on
-  the same database. Timing is sign-off's, per mode and corner with extracted parasitics and 5% derates.
+- Figures below come from run `rebuild` at commit 18b0583 and are equal to those of run `closing`: the
+  sign-off checks and the record from its `make signoff` (`signoff run --record`), and the project's own
+  checks from the same `make signoff` on the same database. Timing is sign-off's, per mode and corner with extracted parasitics and 5% derates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -62,7 +70,7 @@ density) on the same GDS at commit d224d53, from 21:18 to 23:00: no marker in an
 | BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported; the self-test on a copy with bank 2's BIST data tied low fails bank 2 alone | `scripts/bist_netlist_sim`, final netlist |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 16 of 20 (80%) | mutants |
-| DRC | clean | no marker in any deck: the kit's 863 rules and density (`signoff run --only drc`, 5,658 s); the main deck and density also in the release run (3,451 s) | drc |
+| DRC | clean | no marker in any deck: the kit's 863 rules and density (`make signoff`, 5,808 s); the main deck and density also in the release run (3,217 s) | drc |
 | LVS | clean | 25 of 25 items pass | lvs |
 | antenna | clean | no net over the rule (the 16 mA output pads' inputs have no gate area in their LEF and are not checked) | antenna |
 | electrical | Liberty's slew, capacitance and fanout | met at every corner; worst capacitance 275.7 fF at `place5258/X` (at most 300), slow | electrical |
@@ -82,6 +90,8 @@ Closed:
   port-register clock branches against sign-off's mean, scan-leg delay cells, antenna diodes and buffers),
   fill cells, final views, the GDS with the kit's seal ring and tiled fill, and the hand-off views
   (`make views`), committed where small and confirmed by sign-off's `rebuilt` check.
+- A full `make signoff` from an empty folder at the release commit (run `rebuild`), equal to run `closing` at
+  every stage, and the release run on its build.
 - The three misses of run `final`: the M2Fil.h density marker, the port skew at `credit_taken_reg` and the
   capacitance at `place4187/X` (run record *Closure of the first full run's misses*, section *Run closing*).
 - The project's own checks on the final netlist and database: scan shift of all 32 chains, four-state
@@ -90,11 +100,6 @@ Closed:
 
 Open:
 
-- **No run from an empty folder at the release commit.** Synthesis to routing are those of run `final`
-  (commit 187937c), whose scripts have not changed since; the ECO of commit a83b74e, run again on that route
-  database, wrote a database equal byte for byte to the one that was signed off. `make signoff`, with
-  `signoff run --record` over every check, did not run at the release commit: the record came from `--only`,
-  and every check ran in the release run.
 - **Port skew margin**: `queue_data[3][57]_reg` is 0.456 ns past the clk mean at the slow corner, 44 ps inside
   the limit. The tree stage still balances its own set of port registers on global-route estimates; the ECO
   moves those that sign-off's measure finds more than 0.45 ns late, and leaves this one, whose upper net
@@ -145,8 +150,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make pinout RUN="..."` | writes `doc/pinout.rst` from the final database and the pad list, and fails where they disagree |
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
-| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; about 4.5 h at 8 threads from an empty folder (run `final`) |
-| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending; 58 min at 8 threads (release 1.0) |
+| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; 5.1 h at 8 threads from an empty folder (run `rebuild`) |
+| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending; 54 min at 8 threads (release 1.0) |
 
 The test command, which CI runs, is:
 
