@@ -1,7 +1,6 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set database $::env(POWER_DB)
 set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
-set_thread_count 4
 
 # TYPICAL CORNER
 set corner typ_1p20V_25C
