@@ -1,40 +1,15 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set work build/own_power
 set_thread_count 4
 
-# TYPICAL CORNER
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
-
-read_db $::env(IR_DB)
-read_sdc constraints/func.sdc
-
-# PARASITICS AND ACTIVITY
-# Cell currents come from the full-load window that scripts/power_figures recorded.
+# SETUP
+# power_figures.tcl reads the libraries, database, constraints and parasitics and sets the clocks, so the grid
+# carries the cell currents of power_figures' full-load figure. With no runs its own activity loop does nothing.
+set ::env(POWER_RUNS) ""
+source scripts/power_figures.tcl
 set block [ord::get_db_block]
-set routed 0
-set tree 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-  }
-  if {[string match clknet_* [$net getName]]} {
-    set tree 1
-  }
-}
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-} else {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
-  estimate_parasitics -placement
-}
-if {$tree} {
-  set_propagated_clock [all_clocks]
-}
+
+# ACTIVITY
+# Cell currents come from the full-load window that scripts/power_figures recorded.
 read_saif -scope dut $::env(IR_ACTIVITY)/workload.saif
 
 # The pads draw their own current from the pad ring, not through the core grid. The solver adds a power set by
