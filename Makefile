@@ -25,7 +25,7 @@ STAMP_synth := $(RTL) flow/synth.tcl design.json
 SET_synth := LANES=$(LANES)
 STAMP_floorplan := $(SYNTH)/genet_fmt.v flow/common.tcl flow/floorplan.tcl flow/bondpad_70x70.lef $(SDC_ALL)
 STAMP_power_grid := $(PNR)/1_floorplan.odb flow/common.tcl flow/power_grid.tcl
-STAMP_place := $(PNR)/2_power_grid.odb flow/common.tcl flow/place.tcl $(SDC_ALL)
+STAMP_place := $(PNR)/2_power_grid.odb flow/common.tcl flow/place.tcl flow/tie_share.tcl $(SDC_ALL)
 SET_place := THREADS=$(THREADS)
 STAMP_cts := $(PNR)/3_place.odb flow/common.tcl flow/cts.tcl $(SDC_ALL)
 STAMP_route := $(PNR)/4_cts.odb flow/common.tcl flow/route.tcl $(SDC_ALL)

@@ -365,6 +365,8 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # its test budget, so setup is repaired once here with ideal clocks.
 repair_timing -setup
 
+source flow/tie_share.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
