@@ -183,7 +183,7 @@ proc domain_of {net} {
 
 set root_gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_core[./]u_gate_([a-z_]+)[./]u_cell$} [$inst getName] -> name]} {
+  if {[regexp {^u_core[./]u_gate_([a-z_]+)[./]u_cell(_copy)?$} [$inst getName] -> name]} {
     set domain [domain_of [[$inst findITerm CLK] getNet]]
     if {$domain ni $domains} {
       utl::error FLW 21 "root gate [$inst getName] is clocked from '$domain'"
@@ -192,6 +192,120 @@ foreach inst [$block getInsts] {
     set gate_name($inst) $name
   }
 }
+
+# GATE COPIES
+# A clock gate whose loads form two groups far apart, such as the tables
+# gate with registers at both table macros across the spine, reached its far
+# group through a detour round the spine: 4.7 to 5.4 ns against a median of
+# 3.8 ns in run rebuild, too late to balance. Such a gate gets a copy for the
+# far group, placed among its loads. The groups are two means of the load
+# positions, and a copy is made where their centres lie more than
+# copy_distance apart.
+set copy_distance 800.0
+
+proc two_groups {iterms} {
+  set points [lmap iterm $iterms {concat [list $iterm] [pin_location $iterm]}]
+  set first [lindex $points 0]
+  foreach round {1 2} {
+    set far -1
+    foreach point $points {
+      set distance [expr {abs([lindex $point 1] - [lindex $first 1]) + abs([lindex $point 2] - [lindex $first 2])}]
+      if {$distance > $far} {
+        set far $distance
+        set second $point
+      }
+    }
+    if {$round == 1} {
+      set first $second
+    }
+  }
+  set centres [list [lrange $first 1 2] [lrange $second 1 2]]
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    set groups {{} {}}
+    foreach point $points {
+      lassign $point iterm x y
+      set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+      set index [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $index [concat [lindex $groups $index] [list $point]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return {}
+    }
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    }]
+  }
+  lassign $centres a b
+  set separation [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
+  return [list $separation {*}[lmap group $groups {lmap point $group {lindex $point 0}}]]
+}
+
+proc copy_gate {gate loads name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [free_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] 15.0] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+proc gate_loads {gate} {
+  return [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set copies 0
+foreach domain $domains {
+  foreach gate [dict get $root_gates $domain] {
+    set split [two_groups [gate_loads $gate]]
+    if {![llength $split] || [lindex $split 0] < $copy_distance} {
+      continue
+    }
+    lassign $split separation near far
+    if {[llength $far] > [llength $near]} {
+      lassign [list $far $near] near far
+    }
+    set copy [copy_gate $gate $far [$gate getName]_copy]
+    dict lappend root_gates $domain $copy
+    set gate_name($copy) $gate_name($gate)_copy
+    puts [format "%s: root gate %s copied for %d of its %d loads, groups %.0f um apart" $domain $gate_name($gate) \
+      [llength $far] [expr {[llength $near] + [llength $far]}] $separation]
+    incr copies
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [info exists gate_name($inst)]} {
+    continue
+  }
+  set split [two_groups [gate_loads $inst]]
+  if {![llength $split] || [lindex $split 0] < $copy_distance} {
+    continue
+  }
+  lassign $split separation near far
+  if {[llength $far] > [llength $near]} {
+    lassign [list $far $near] near far
+  }
+  copy_gate $inst $far clock_gate_copy_$copies
+  puts [format "clock gate %s copied for %d of its %d loads, groups %.0f um apart" [$inst getName] \
+    [llength $far] [expr {[llength $near] + [llength $far]}] $separation]
+  incr copies
+}
+puts "gate copies: $copies"
 
 # Clock pins of the registers and SRAMs below a clock net, through buffers
 # and the clock gates that synthesis inferred
@@ -323,9 +437,15 @@ dict for {domain gates} $root_gates {
   }
 }
 
+# Given a choice, the tree builder takes its largest buffer for every leaf
+# and segment: 1,283 sg13g2_buf_16 in run rebuild, a quarter of the
+# standard-cell power at full load. A leaf drives at most 8 clock pins
+# within 60 um, which sg13g2_buf_4 does, and segments take sg13g2_buf_8.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -377,6 +497,194 @@ foreach domain $domains {
   }
 }
 puts "tree cells moved off the macros: $moved"
+
+# CLOCK TRUNKS
+# The tree builder reached the root gates below the spine by one wire from
+# above it, which global routing took round the spine's east end: 5.1 mm
+# with 1.5 ns of slew, so those gates were clocked 1.0 ns after the others
+# in run rebuild. Each root gate gets a chain of its own from a buffer beside
+# its clock pad instead. The chain follows the shortest path round the
+# macro bodies, through the channels between them, with a buffer every
+# trunk_step of path where a cell may stand.
+set trunk_step 350.0
+set grid_step 20.0
+
+set core [$block getCoreArea]
+set grid_pitch [expr {round($grid_step * $dbu)}]
+set grid_columns [expr {([$core xMax] - [$core xMin]) / $grid_pitch}]
+set grid_rows [expr {([$core yMax] - [$core yMin]) / $grid_pitch}]
+set macro_bodies {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_bodies [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc grid_point {column row} {
+  global core grid_pitch
+  return [list [expr {[$core xMin] + $column * $grid_pitch + $grid_pitch / 2}] \
+    [expr {[$core yMin] + $row * $grid_pitch + $grid_pitch / 2}]]
+}
+
+proc in_macro {x y} {
+  foreach box $::macro_bodies {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc grid_cell {x y} {
+  global core grid_pitch grid_columns grid_rows
+  set column [expr {min($grid_columns - 1, max(0, ($x - [$core xMin]) / $grid_pitch))}]
+  set row [expr {min($grid_rows - 1, max(0, ($y - [$core yMin]) / $grid_pitch))}]
+  return [list $column $row]
+}
+
+# Breadth-first search over the grid cells outside the macros
+proc grid_path {from to} {
+  global grid_columns grid_rows
+  set start [grid_cell {*}$from]
+  set goal [grid_cell {*}$to]
+  array set parent [list $start none]
+  set frontier [list $start]
+  while {[llength $frontier] && ![info exists parent($goal)]} {
+    set next {}
+    foreach cell $frontier {
+      lassign $cell column row
+      foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+        set neighbour [list [expr {$column + $dx}] [expr {$row + $dy}]]
+        lassign $neighbour c r
+        if {$c < 0 || $r < 0 || $c >= $grid_columns || $r >= $grid_rows || [info exists parent($neighbour)]} {
+          continue
+        }
+        if {$neighbour ne $goal && [in_macro {*}[grid_point $c $r]]} {
+          continue
+        }
+        set parent($neighbour) $cell
+        lappend next $neighbour
+      }
+    }
+    set frontier $next
+  }
+  if {![info exists parent($goal)]} {
+    utl::error FLW 31 "no path between the macros from $from to $to"
+  }
+  set path {}
+  for {set cell $goal} {$cell ne "none"} {set cell $parent($cell)} {
+    lappend path $cell
+  }
+  return [lreverse $path]
+}
+
+proc make_buffer {cell input name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set net [[output_of $inst] getNet]
+      set loads 0
+      if {$net != "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net != "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+set trunk_nets {}
+set trunk_buffers 0
+foreach domain $domains {
+  lassign [pin_location [[$block findInst u_pad_$domain] findITerm p2c]] x y
+  lassign [free_point $x $y 5.0] x y
+  set source [make_buffer sg13g2_buf_16 $root_net($domain) clock_root_${domain} $x $y]
+  dict set trunk_nets [$source getName] 1
+  incr trunk_buffers
+  set from [list $x $y]
+  foreach gate [dict get $root_gates $domain] {
+    set clock_pin [$gate findITerm CLK]
+    set to [pin_location $clock_pin]
+    set path [grid_path $from $to]
+    set free {}
+    for {set index 0} {$index < [llength $path]} {incr index} {
+      lassign [grid_point {*}[lindex $path $index]] px py
+      if {![blocked $px $py 5.0]} {
+        lappend free $index
+      }
+    }
+    set step [expr {int($trunk_step / $grid_step)}]
+    set position 0
+    set stops {}
+    while {[llength $path] - 1 - $position > $step} {
+      set stop -1
+      foreach index $free {
+        if {$index > $position && $index <= $position + $step} {
+          set stop $index
+        }
+      }
+      if {$stop < 0} {
+        foreach index $free {
+          if {$index > $position + $step} {
+            set stop $index
+            break
+          }
+        }
+      }
+      if {$stop < 0 || $stop >= [llength $path] - 1} {
+        break
+      }
+      lappend stops $stop
+      set position $stop
+    }
+    set net $source
+    set count 0
+    foreach stop $stops {
+      lassign [grid_point {*}[lindex $path $stop]] px py
+      set net [make_buffer sg13g2_buf_16 $net clock_root_$gate_name($gate)_$count $px $py]
+      dict set trunk_nets [$net getName] 1
+      incr count
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr trunk_buffers $count
+    puts [format "%s: trunk to root gate %s, %.0f um of path, %d buffers" $domain $gate_name($gate) \
+      [expr {([llength $path] - 1) * $grid_step}] $count]
+  }
+}
+puts "clock trunks: $trunk_buffers buffers, [remove_unloaded_buffers] tree buffers without loads removed"
 
 # ROOT GATE OUTPUTS
 # The tree builder puts the first buffer below a root gate at the centre of
@@ -585,7 +893,7 @@ proc add_gate_head {gate} {
 set gate_heads 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && \
-      ![regexp {^u_core[./]u_gate_[a-z_]+[./]u_cell$} [$inst getName]]} {
+      ![regexp {^u_core[./]u_gate_[a-z_]+[./]u_cell(_copy)?$} [$inst getName]]} {
     incr gate_heads [add_gate_head $inst]
   }
 }
@@ -594,12 +902,52 @@ puts "inferred gate heads: $gate_heads"
 set leaf_buffers 0
 foreach domain $domains {
   foreach net [clock_nets $root_net($domain)] {
-    if {[[driver_of $net] getInst] != [$block findInst u_pad_$domain]} {
+    if {[[driver_of $net] getInst] != [$block findInst u_pad_$domain] && ![dict exists $trunk_nets [$net getName]]} {
       incr leaf_buffers [split_clock_net $net]
     }
   }
 }
 puts "long leaves: $leaf_buffers buffers"
+
+# WIDE NETS
+# With buf_8 at its roots the tree builder left nets of up to 16 loads, and
+# the trunk buffer beside the clk pad feeds ten chains, over the kit's
+# fanout limit of 8. The loads of such a net are sorted along x and split
+# into groups of 8 at most, each behind a buffer at its centre.
+proc split_wide_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_location $iterm] x y
+      lappend loads [list $x $y [$iterm getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set added 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    lassign [free_point $x $y 5.0] x y
+    add_buffer sg13g2_buf_8 [$net getName] [lmap load $group {lindex $load 2}] \
+      [list [microns $x] [microns $y]] clock_split
+    incr added
+  }
+  return $added
+}
+
+set split_buffers 0
+foreach domain $domains {
+  foreach net [clock_nets $root_net($domain)] {
+    incr split_buffers [split_wide_net $net]
+  }
+}
+puts "wide nets: $split_buffers buffers"
 
 global_connect
 detailed_placement
@@ -620,7 +968,7 @@ proc is_register_clock {iterm} {
 }
 
 proc is_root_gate {inst} {
-  return [regexp {^u_core[./]u_gate_[a-z_]+[./]u_cell$} [$inst getName]]
+  return [regexp {^u_core[./]u_gate_[a-z_]+[./]u_cell(_copy)?$} [$inst getName]]
 }
 
 # Kinds of sinks below a pin: register, macro, gate (a root gate),
@@ -859,13 +1207,76 @@ proc add_stages {branch count} {
   dict set branches $branch [list $net $heads $sinks]
 }
 
+# GATE DELAYS
+# Every branch below an early root gate needs about the same delay, and in
+# run rebuild each of them got its own chain. The part they share goes
+# ahead of the gate instead, where one chain serves the whole gate. Its
+# stages are counted at gate_stage each, a little over what a buffer of
+# the chain takes, so that no branch below overshoots.
+set gate_stage 0.15
+
+proc root_gate_of {net} {
+  while {$net != "NULL"} {
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_root_gate $inst]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input == "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set gate_need {}
+dict for {branch data} $branches {
+  set gate [root_gate_of [[ord::get_db_block] findNet [lindex $data 0]]]
+  if {$gate eq ""} {
+    continue
+  }
+  set need [expr {$branch_target($branch) - $branch_mean($branch)}]
+  if {![dict exists $gate_need $gate] || $need < [dict get $gate_need $gate]} {
+    dict set gate_need $gate $need
+  }
+}
+set gate_stages 0
+set gate_chain {}
+dict for {gate need} $gate_need {
+  set count [expr {int($need / $gate_stage)}]
+  if {$count < 1} {
+    continue
+  }
+  set pin [$gate findITerm CLK]
+  lassign [pin_location $pin] x y
+  for {set i 0} {$i < $count} {incr i} {
+    add_buffer $stage_cell [[$pin getNet] getName] [list [$pin getName]] [list [microns $x] [microns $y]] \
+      clock_stage_$gate_name($gate)
+  }
+  incr gate_stages $count
+  dict set gate_chain $gate_name($gate) $count
+  puts [format "balancing: %d stages ahead of root gate %s, whose branches need %.3f ns at least" $count \
+    $gate_name($gate) $need]
+}
+if {$gate_stages} {
+  estimate_parasitics -placement
+}
+
 # Chains grow in rounds. The first round assumes a slow stage, so that no
 # branch overshoots, and each later round uses the stage delay measured on
 # its own branch.
 dict for {branch data} $branches {
   set stage_delay($branch) 0.25
   set stage_count($branch) 0
-  set now($branch) $branch_mean($branch)
+  set now($branch) [expr {[mean_arrival [lindex $data 2]] + $route_offset($branch)}]
 }
 for {set round 0} {$round < 6} {incr round} {
   set added {}
@@ -911,13 +1322,16 @@ if {[dict size $added]} {
   }
 }
 
-set stages 0
+set stages $gate_stages
 set log [open $report_dir/4_cts_balancing.rpt w]
 puts $log [format "%-60s %6s %8s %8s %8s" branch stages before after target]
 dict for {branch data} $branches {
   incr stages $stage_count($branch)
   puts $log [format "%-60s %6d %8.3f %8.3f %8.3f" $branch $stage_count($branch) \
     $branch_mean($branch) $now($branch) $branch_target($branch)]
+}
+dict for {name count} $gate_chain {
+  puts $log [format "%-60s %6d" "ahead of root gate $name" $count]
 }
 close $log
 puts "balancing: $stages stages on [dict size $branches] branches"
@@ -931,8 +1345,10 @@ global_connect
 # across the die (0.57 ns off in run release). Each one further than
 # port_window from its domain's mean is moved: an early one gets buffers
 # ahead of its clock pin, a late one takes its clock from the net above its
-# leaf through a buffer of its own.
-set port_window 0.15
+# leaf through a buffer of its own. The mean is that of every register of
+# the domain, as sign-off takes it. Against the port registers' own mean,
+# the clk port registers of run rebuild sat 0.54 ns after it.
+set port_window 0.12
 set skipped_pads {clk ingress_clk ring_clk rst_n ingress_rst_n ring_rst_n scan_en test_mode egress_clk}
 
 proc is_flop {inst} {
@@ -1008,16 +1424,30 @@ proc port_spread {} {
   return $spread
 }
 
+proc register_mean {domain} {
+  global branches branch_kind
+  set pins {}
+  dict for {branch data} $branches {
+    if {[lindex $branch 0] eq $domain && $branch_kind($branch) eq "register"} {
+      lappend pins {*}[lindex $data 2]
+    }
+  }
+  return [mean_arrival $pins]
+}
+
 set port_moves 0
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   set spread [port_spread]
+  foreach domain $domains {
+    set domain_mean($domain) [register_mean $domain]
+  }
   estimate_parasitics -placement
   dict for {domain members} $spread {
     if {![llength $members]} {
       continue
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
+    set mean $domain_mean($domain)
     foreach item $members {
       lassign $item iterm value
       lassign [pin_location $iterm] x y
@@ -1195,14 +1625,14 @@ foreach domain $domains {
 }
 
 puts $report ""
-puts $report "Registers on port paths: clock arrival against their domain's mean (ns, slow corner)"
+puts $report "Registers on port paths: clock arrival against the mean of every register of their domain (ns, slow corner)"
 puts $report ""
 dict for {domain members} [port_spread] {
   if {![llength $members]} {
     continue
   }
   set values [lmap item $members {lindex $item 1}]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set mean [register_mean $domain]
   set line [format "%-12s %3d registers, mean %.3f, %.3f to %.3f" $domain [llength $values] $mean \
     [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
   puts $report $line
@@ -1266,35 +1696,6 @@ report_design_area
 # buffers go here, after the last timing, because the resizer of the route
 # stage stopped on the parasitics of nets destroyed in its own session
 # (EST-0104 in repair_design).
-set unloaded 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} {
-      continue
-    }
-    set net [[output_of $inst] getNet]
-    set loads 0
-    if {$net != "NULL"} {
-      set loads [llength [$net getBTerms]]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-    }
-    if {$loads} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if {$net != "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr unloaded
-    set found 1
-  }
-}
-puts "buffers without loads: $unloaded removed"
+puts "buffers without loads: [remove_unloaded_buffers] removed"
 
 write_db $build_dir/4_cts.odb
