@@ -36,3 +36,4 @@ release_1_0,cfb9c23,release,0.290,,0.071,0,0,586470,release.rst
 rebuild,18b0583,sign-off (make signoff from an empty folder),0.290,,0.071,0,0,586470,release.rst
 release_1_0_rebuild,18b0583,release,0.290,,0.071,0,0,586470,release.rst
 place_tie_sharing,171f159,placement,0.563,0.000,,,,422267,tie_sharing.rst
+tree_trial,e4db1e4,clock tree (make cts),,,,,,,power_recovery.rst

@@ -25,6 +25,14 @@ record *Release 1.0*). They ended
     SIGNOFF PASS genet_fmt: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
 
+Work after release 1.0 recovers power and area at the clock tree's cause with the same RTL, outline and targets
+(run record *Power and area recovery after release 1.0*). It is not signed off: the new tree (commit e4db1e4), the
+shared tie cells and the power classes have run only up to the tree stage (run ``tree_trial``). That work also
+found that ``scripts/power_figures`` and ``scripts/ir_budget`` measured release 1.0 without wire parasitics.
+Both now read the final SPEF. Measured again that way, release 1.0 draws 29.243 mW of standard-cell power at full
+load and 3.383 mW idle (11.6%), and its own static drop estimate is 4.77 mV on VDD and 6.88 mV on VSS. The power
+and drop rows below give the figures as released, without wires.
+
 The record check is not compared in the run that writes the record. `make signoff` wrote `runs/signoff.csv`
 equal to the committed record, which the release run then compared.
 
