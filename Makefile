@@ -27,7 +27,7 @@ STAMP_floorplan := $(SYNTH)/genet_fmt.v flow/common.tcl flow/floorplan.tcl flow/
 STAMP_power_grid := $(PNR)/1_floorplan.odb flow/common.tcl flow/power_grid.tcl
 STAMP_place := $(PNR)/2_power_grid.odb flow/common.tcl flow/place.tcl flow/tie_share.tcl $(SDC_ALL)
 SET_place := THREADS=$(THREADS)
-STAMP_cts := $(PNR)/3_place.odb flow/common.tcl flow/cts.tcl $(SDC_ALL)
+STAMP_cts := $(PNR)/3_place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl $(SDC_ALL)
 STAMP_route := $(PNR)/4_cts.odb flow/common.tcl flow/route.tcl $(SDC_ALL)
 STAMP_eco := $(PNR)/5_route.odb flow/common.tcl flow/eco.tcl flow/scan_timing.tcl $(SDC_ALL)
 STAMP_finish := $(PNR)/5_eco.odb flow/common.tcl flow/finish.tcl $(SDC_ALL)

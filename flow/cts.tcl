@@ -1096,10 +1096,14 @@ puts "branches: [dict size $branches], below $clock_gates inferred clock gates"
 # Every branch of a domain is lengthened by a chain of buffers at its root
 # until its mean clock arrival at the slow corner reaches the domain target
 # less its lead. The target is the latest of these sums, so no branch needs
-# to be made faster. The SRAM branches lead by macro_lead, which covers the
-# SRAM input hold of about 1.05 ns at the slow corner without a delay cell
-# on each SRAM input.
-set macro_lead 1.0
+# to be made faster. The SRAM branches lead by macro_lead, which covers
+# most of the SRAM input hold (1.05 ns slow, 0.41 ns fast on A_DIN) without
+# a delay cell on each input. At a lead of 1.0 ns, 268 of the 576 A_DIN pins
+# stayed under the route stage's hold margin (4_cts_sram_inputs.rpt). The
+# clk target of 3.80 ns is set by a register branch, and the latest SRAM
+# branch arrives at 2.69 ns before balancing, so 1.1 ns costs no insertion.
+# The worst setup slack into an SRAM input was 3.6 ns.
+set macro_lead 1.1
 set stage_cell sg13g2_buf_4
 
 proc arrival {pin} {
@@ -1662,6 +1666,10 @@ set credit_pin [get_pins [$credit_register getName]/CLK]
 puts [format "ingress credit register clocked at %.3f ns slow, %.3f ns fast" \
   [get_property $credit_pin arrival_max_rise] [get_property $credit_pin arrival_min_rise]]
 
+# SCAN ORDER
+write_db $build_dir/4_cts_tree.odb
+source flow/scan_order.tcl
+
 # TIMING
 # The SDC is read again with the tree marked as built, which drops the
 # forwarded clock's stand-in latency. Timing is only reported here. The
@@ -1671,6 +1679,36 @@ puts [format "ingress credit register clocked at %.3f ns slow, %.3f ns fast" \
 set ::clock_tree_built 1
 read_sdc $sdc_file
 route_estimate
+puts [scan_link_slacks $report_dir/4_cts_scan_links.rpt]
+
+# SRAM inputs against the lead of their clock pins
+set report [open $report_dir/4_cts_sram_inputs.rpt w]
+puts $report "SRAM inputs by pin group: worst hold slack, pins under the route stage's 0.1 ns hold margin, worst setup slack (ns, both corners)"
+puts $report ""
+set groups {}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getMTerm] getName] in $macro_clock_pins} {
+      continue
+    }
+    regsub {\[\d+\]$} [[$iterm getMTerm] getName] {} group
+    set pin [get_pins [$iterm getName]]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 1e9 0 1e9 0]
+    }
+    lassign [dict get $groups $group] worst_hold short worst_setup count
+    dict set groups $group [list [expr {min($worst_hold, $hold)}] [expr {$short + ($hold < 0.1)}] \
+      [expr {min($worst_setup, $setup)}] [incr count]]
+  }
+}
+puts $report [format "%-12s %6s %9s %7s %9s" group pins hold short setup]
+dict for {group figures} [lsort -stride 2 -index 0 $groups] {
+  lassign $figures worst_hold short worst_setup count
+  puts $report [format "%-12s %6d %9.3f %7d %9.3f" $group $count $worst_hold $short $worst_setup]
+}
+close $report
 
 # With both corners in one session, the latency of the generated egress_clk
 # mixes them, so the egress ports show misses that neither corner has

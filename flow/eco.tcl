@@ -24,10 +24,12 @@ set cap_margin 25
 set cap_limit_share 0.95
 # A register on a port path whose clock arrives later than this past its
 # clock's mean at either corner gets its own clock branch one level higher.
-# The specification's port skew is 0.5 ns; the mean and the arrival are
-# those of the sign-off helper (midway between early and late, all registers
-# of the clock, macros aside).
-set port_window 0.45
+# The specification's port skew is 0.5 ns, of which 0.1 ns is kept as
+# margin and 0.05 ns more for the difference between this stage's
+# extraction and sign-off's. The mean and the arrival are those of the
+# sign-off helper (midway between early and late, all registers of the
+# clock, macros aside).
+set port_window 0.35
 
 # SHIFT MODE SESSIONS
 # Shift timing is read in a session of its own, one corner at a time. The

@@ -1,7 +1,7 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/pnr"}]
 set database [expr {[info exists ::env(PINOUT_DB)] ? $::env(PINOUT_DB) : "$build_dir/6_final.odb"}]
 set pad_lists [expr {[info exists ::env(PAD_LISTS)] ? $::env(PAD_LISTS) : "flow/floorplan.tcl"}]
-set chain_report [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$build_dir/reports/scan_chains.txt"}]
+set chain_report [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$build_dir/reports/4_cts_scan_chains.txt"}]
 set output [expr {[info exists ::env(PINOUT)] ? $::env(PINOUT) : "doc/pinout.rst"}]
 set run [expr {[info exists ::env(PINOUT_RUN)] ? $::env(PINOUT_RUN) : ""}]
 set modes {func bist shift}
