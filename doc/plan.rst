@@ -241,7 +241,10 @@ Scan uses mux-D scan flops in 32 chains, with scan inputs on ``ingress_data[31:0
 domains or ends on a synchronizer's first stage. Each domain starts with one chain, and each further chain
 goes to the domain whose chains are then longest, so that the longest chain, which sets the shift time, is
 as short as it can be. At the frozen RTL that gives 22 chains of clk (141 to 142 flops), 8 of ingress_clk
-(147 to 148) and 2 of ring_clk (77). In test mode the reset synchronizers pass their pad
+(147 to 148) and 2 of ring_clk (77). Placement assigns the flops to chains by location. Once the clock tree
+is built, each chain is stitched again in clock order, from its latest clocks to its earliest, so that a shift
+link never runs into a clock that arrives more than 0.03 ns (fast corner) after its own and needs no delay cell
+for hold. In test mode the reset synchronizers pass their pad
 straight through and the clock gates' test enable is ``scan_en``.
 
 ``memory_bist`` runs March C- with two data backgrounds through the macros' BIST ports, one macro at a time,
