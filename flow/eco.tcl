@@ -13,7 +13,12 @@ set congestion_report $report_dir/5_eco_congestion.rpt
 # MARGINS
 set setup_margin 0.05
 set hold_margin 0.05
-set scan_margin 0.10
+# The scan legs are judged on the routed database, before this stage's own
+# slew and capacitance repair. With the chains in clock order a chain's last
+# flop can lie far from its scan output, and sizing up its driver took
+# 0.146 ns off the hold slack of egress_data[1] (0.106 ns before the stage,
+# -0.040 ns after), so the legs keep 0.25 ns.
+set scan_margin 0.25
 set slew_margin 20
 set cap_margin 25
 # A driver whose extracted load lies within this share of Liberty's limit is
