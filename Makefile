@@ -88,8 +88,13 @@ $(PNR)/4_cts.odb: $(BUILD)/stamps/cts.sha
 $(PNR)/5_route.odb: $(BUILD)/stamps/route.sha
 	BUILD_DIR=$(PNR) SDC=$(SDC_FLOW) $(OPENROAD) flow/route.tcl -log $(PNR)/5_route.log
 
+# The ECO in two passes: the second takes what the first one's rerouting
+# leaves (hold at a clock net that got antenna diodes, a driver's load).
 $(PNR)/5_eco.odb: $(BUILD)/stamps/eco.sha
-	BUILD_DIR=$(PNR) SDC=$(SDC_FLOW) $(OPENROAD) flow/eco.tcl -log $(PNR)/5_eco.log
+	BUILD_DIR=$(PNR) SDC=$(SDC_FLOW) ECO_INPUT=5_route.odb ECO_NAME=5_eco_first $(OPENROAD) flow/eco.tcl \
+	  -log $(PNR)/5_eco_first.log
+	BUILD_DIR=$(PNR) SDC=$(SDC_FLOW) ECO_INPUT=5_eco_first.odb ECO_NAME=5_eco $(OPENROAD) flow/eco.tcl \
+	  -log $(PNR)/5_eco.log
 
 $(PNR)/6_final.odb $(PNR)/6_final.def: $(BUILD)/stamps/finish.sha
 	BUILD_DIR=$(PNR) SDC=$(SDC_FLOW) $(OPENROAD) flow/finish.tcl -log $(PNR)/6_finish.log

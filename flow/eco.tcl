@@ -1,4 +1,9 @@
-set input_db 5_route.odb
+# The ECO runs twice on each build (see the Makefile): the first pass on the
+# routed database, and a finishing pass on the first one's result, which
+# takes the hold and capacitance misses that the first pass's own rerouting
+# leaves. ECO_INPUT and ECO_NAME name each pass's input and output.
+set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_eco"}]
 source flow/common.tcl
 
 set block [ord::get_db_block]
@@ -7,8 +12,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set delay_cell sg13g2_dlygate4sd3_1
 set diode_cell sg13g2_antennanp
 set antenna_buffer sg13g2_buf_8
-set drc_report $report_dir/5_eco_drc.rpt
-set congestion_report $report_dir/5_eco_congestion.rpt
+set drc_report $report_dir/${eco_name}_drc.rpt
+set congestion_report $report_dir/${eco_name}_congestion.rpt
 
 # MARGINS
 set setup_margin 0.05
@@ -54,13 +59,13 @@ proc scan_timing {db spef corner report {legs ""}} {
     set ::env(SCAN_LEGS) $legs
   }
   exec openroad -exit -no_init -threads [ord::thread_count] flow/scan_timing.tcl \
-    -log $build_dir/5_eco_scan_$corner.log > /dev/null
+    -log $build_dir/${::eco_name}_scan_$corner.log > /dev/null
 }
 
 proc read_corner_spef {spef} {
   global build_dir
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $build_dir/5_eco_$corner.spef
+    set scaled $build_dir/${::eco_name}_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
     read_spef -corner $corner $scaled
     file delete $scaled
@@ -337,16 +342,16 @@ set_false_path -to [get_ports {egress_valid egress_first egress_data[*]}]
 set_false_path -from [get_ports egress_credit]
 
 # BEFORE
-set input_spef $build_dir/5_eco_input.spef
+set input_spef $build_dir/${eco_name}_input.spef
 file delete $input_spef
-set scan_legs 5_eco_scan_legs.rpt
-scan_timing $input_db $input_spef fast 5_eco_scan_before.rpt $scan_legs
+set scan_legs ${eco_name}_scan_legs.rpt
+scan_timing $input_db $input_spef fast ${eco_name}_scan_before.rpt $scan_legs
 read_corner_spef $input_spef
 
 set slacks_before [corner_slacks]
 set limits_before [violator_counts]
-check_antennas -report_file $report_dir/5_eco_antennas_before.rpt
-set antennas_before [antenna_violations $report_dir/5_eco_antennas_before.rpt]
+check_antennas -report_file $report_dir/${eco_name}_antennas_before.rpt
+set antennas_before [antenna_violations $report_dir/${eco_name}_antennas_before.rpt]
 puts [join $slacks_before \n]
 puts "limit violations: $limits_before"
 puts "antenna violations: [dict size $antennas_before]"
@@ -627,8 +632,8 @@ place_and_route_changes
 # to add (a diode beside a new pin, a buffer in front of a pin that failed
 # with its diode), up to six, and the stage stops if any net is left.
 set antenna_rounds 0
-check_antennas -report_file $report_dir/5_eco_antennas.rpt
-set antennas [antenna_violations $report_dir/5_eco_antennas.rpt]
+check_antennas -report_file $report_dir/${eco_name}_antennas.rpt
+set antennas [antenna_violations $report_dir/${eco_name}_antennas.rpt]
 while {[dict size $antennas] && $antenna_rounds < 6} {
   incr antenna_rounds
   puts "antenna round $antenna_rounds: [dict size $antennas] nets"
@@ -646,34 +651,34 @@ while {[dict size $antennas] && $antenna_rounds < 6} {
     break
   }
   place_and_route_changes
-  check_antennas -report_file $report_dir/5_eco_antennas.rpt
-  set antennas [antenna_violations $report_dir/5_eco_antennas.rpt]
+  check_antennas -report_file $report_dir/${eco_name}_antennas.rpt
+  set antennas [antenna_violations $report_dir/${eco_name}_antennas.rpt]
 }
 
 global_connect
 set drc_markers [drc_count]
 set antennas_left [check_antennas]
 if {$drc_markers || $antennas_left} {
-  write_db $build_dir/5_eco_failed.odb
-  utl::error FLW 74 "the ECO left $drc_markers routing markers and $antennas_left antenna nets, see $drc_report and $report_dir/5_eco_antennas.rpt"
+  write_db $build_dir/${eco_name}_failed.odb
+  utl::error FLW 74 "the ECO left $drc_markers routing markers and $antennas_left antenna nets, see $drc_report and $report_dir/${eco_name}_antennas.rpt"
 }
 report_design_area
 
 # The database is written before extraction, which drops the router's
 # patches. It takes its final name once the scan outputs are checked.
-set pending_db 5_eco_pending.odb
+set pending_db ${eco_name}_pending.odb
 write_db $build_dir/$pending_db
 
 # AFTER
-set eco_spef $build_dir/5_eco.spef
+set eco_spef $build_dir/${eco_name}.spef
 file delete $eco_spef
 foreach corner {fast typ slow} {
-  scan_timing $pending_db $eco_spef $corner 5_eco_scan_$corner.rpt
+  scan_timing $pending_db $eco_spef $corner ${eco_name}_scan_$corner.rpt
 }
 read_corner_spef $eco_spef
 set slacks_after [corner_slacks]
 set limits_after [violator_counts]
-set handle [open $report_dir/5_eco_port_registers.rpt w]
+set handle [open $report_dir/${eco_name}_port_registers.rpt w]
 puts $handle "port registers: worst clock arrival past their clock's mean over both corners, ns"
 dict for {name lateness} [port_lateness] {
   puts $handle [format "%8.3f %s" $lateness $name]
@@ -681,11 +686,11 @@ dict for {name lateness} [port_lateness] {
 close $handle
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $report_dir/5_eco_setup.rpt
+  -fields {slew cap fanout} -digits 3 > $report_dir/${eco_name}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $report_dir/5_eco_hold.rpt
+  -fields {slew cap fanout} -digits 3 > $report_dir/${eco_name}_hold.rpt
 
-set handle [open $report_dir/5_eco_slack.rpt w]
+set handle [open $report_dir/${eco_name}_slack.rpt w]
 puts $handle "before the ECO, extracted, egress ports left out"
 puts $handle [join $slacks_before \n]
 puts $handle "\nafter the ECO, extracted, egress ports left out"
@@ -705,7 +710,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set handle [open $report_dir/5_eco_cells.rpt w]
+set handle [open $report_dir/${eco_name}_cells.rpt w]
 puts $handle "cells added, by master"
 foreach master [lsort [dict keys $added]] {
   puts $handle [format "  %-24s %5d" $master [dict get $added $master]]
@@ -723,7 +728,7 @@ close $handle
 
 set scan_misses 0
 foreach corner {fast typ slow} {
-  set handle [open $report_dir/5_eco_scan_$corner.rpt]
+  set handle [open $report_dir/${eco_name}_scan_$corner.rpt]
   foreach line [lrange [split [read $handle] \n] 2 end] {
     if {[llength $line] == 3 && ([lindex $line 1] < 0 || [lindex $line 2] < 0)} {
       incr scan_misses
@@ -732,7 +737,7 @@ foreach corner {fast typ slow} {
   close $handle
 }
 
-set handle [open $report_dir/5_eco_summary.rpt w]
+set handle [open $report_dir/${eco_name}_summary.rpt w]
 puts $handle "limit violations before: $limits_before"
 puts $handle "limit violations after: $limits_after"
 puts $handle "antenna violations before: [dict size $antennas_before]"
@@ -744,6 +749,6 @@ puts $handle "run time: [expr {[clock seconds] - $started}] s"
 close $handle
 
 if {$scan_misses} {
-  utl::error FLW 75 "$scan_misses scan output slacks are negative, see $report_dir/5_eco_scan_*.rpt"
+  utl::error FLW 75 "$scan_misses scan output slacks are negative, see $report_dir/${eco_name}_scan_*.rpt"
 }
-file rename -force $build_dir/$pending_db $build_dir/5_eco.odb
+file rename -force $build_dir/$pending_db $build_dir/${eco_name}.odb

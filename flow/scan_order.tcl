@@ -1,15 +1,36 @@
 # Scan chains in clock order. Placement stitched each chain by location, so
 # links ran between branches whose clocks differ and hold repair hung delay
 # cells on them. The chains keep their flops and their port pairs, and each
-# one is walked again from its scan input: the next flop comes from those
+# one is walked again from its first flop: the next flop comes from those
 # within link_window of the latest clock still left, so a link never runs
 # into a clock more than link_window later, and among them the choice is
 # the nearest with the best estimated hold slack.
+#
+# The first flop captures from a scan input pad, so sign-off counts it among
+# the port registers of its domain, whose slow clock must lie within the
+# specification's port skew of the mean of all the domain's registers. It is
+# the flop of the chain nearest its scan input among those whose slow clock
+# lies within head_window of that mean, or the one nearest the mean if none
+# does. A chain that began at its latest clock put the head of chain 10 on
+# the latest register of the ungated clk branch, 0.613 ns past the mean at
+# sign-off (run recovery). One that began at the latest clock within the
+# window put the head of chain 30 across the die from its scan input, and
+# the repair buffers of that long leg left its hold 0.017 ns short at
+# sign-off (run window_trial). Only the link from the first flop to the
+# latest one left may run into a later clock, once in each chain, and the
+# route stage's hold repair pads it.
+#
+# A flop whose output also drives an output pad, directly or through a scan
+# output mux, has its scan link behind a buffer of its own beside it, so
+# that the link's wire does not load the output path. In run window_trial
+# the link from pad_data[28] to pad_data[22] put 195 fF on the register's
+# output, and egress_data[28] missed its output setup by 0.052 ns.
 
 set link_window 0.03   ;# ns, fast corner
 set link_target 0.10   ;# ns, the hold margin of the route stage
 set link_weight 20000  ;# um of wire per ns of missed hold slack
 set link_intrinsic 0.12 ;# ns, clock to Q less SCD hold at the fast corner
+set head_window 0.12   ;# ns, slow corner, the tree stage's port window
 
 route_estimate
 
@@ -102,6 +123,7 @@ foreach chain $chains {
     set name [$flop getName]
     set clock_pin [$flop findITerm CLK]
     set scan_fast($name) [get_property [get_pins [$clock_pin getName]] arrival_min_rise]
+    set scan_slow($name) [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
     set scan_path($name) [clock_path $clock_pin]
     set scan_place($name) [flop_centre $flop]
   }
@@ -145,14 +167,35 @@ proc is_first_sync_stage {name} {
   return [regexp {u_sync_[^/]*[./]stage\\?\[0\\?\]} $name]
 }
 
+# FIRST FLOP
+proc first_flop {names mean start} {
+  set best ""
+  foreach name $names {
+    set offset [expr {$::scan_slow($name) - $mean}]
+    if {abs($offset) <= $::head_window} {
+      lassign $::scan_place($name) x y
+      set key [list 0 [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]]
+    } else {
+      set key [list 1 [expr {abs($offset)}]]
+    }
+    if {$best == "" || [lindex $key 0] < [lindex $best_key 0] || \
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $name
+      set best_key $key
+    }
+  }
+  return $best
+}
+
 # WALK
-proc order_chain {names start} {
+proc order_chain {names head} {
+  set names [lsearch -all -inline -exact -not $names $head]
   set pending [lsort -command {apply {{a b} {
     set order [expr {$::scan_fast($a) < $::scan_fast($b) ? 1 : ($::scan_fast($a) > $::scan_fast($b) ? -1 : 0)}]
     return [expr {$order ? $order : [string compare $a $b]}]
   }}} $names]
-  set order {}
-  set current ""
+  set order [list $head]
+  set current $head
   while {[llength $pending]} {
     set floor [expr {$::scan_fast([lindex $pending 0]) - $::link_window}]
     set best ""
@@ -161,13 +204,8 @@ proc order_chain {names start} {
       if {$::scan_fast($name) < $floor} {
         break
       }
-      if {$current == ""} {
-        lassign $::scan_place($name) x y
-        set cost [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]
-      } else {
-        set missing [expr {max(0.0, $::link_target - [link_slack $current $name])}]
-        set cost [expr {[link_length $current $name] + $::link_weight * $missing}]
-      }
+      set missing [expr {max(0.0, $::link_target - [link_slack $current $name])}]
+      set cost [expr {[link_length $current $name] + $::link_weight * $missing}]
       if {$best == "" || $cost < $best_cost} {
         set best $index
         set best_cost $cost
@@ -192,11 +230,47 @@ proc order_chain {names start} {
   return $order
 }
 
+proc drives_output {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && $pin == "c2p"} {
+      return 1
+    }
+    if {[string match *u_scan_mux.u_cell [$inst getName]] && $pin == "A0"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The buffer is made in the database, since insert_buffer refuses a net
+# that the estimator has already seen (EST-0104).
+proc link_buffer {output load name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  [$buffer findITerm A] connect [$output getNet]
+  [$buffer findITerm X] connect $net
+  $load connect $net
+  lassign [pin_location $output] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # RESTITCH
+set link_buffers 0
 set report [open $report_dir/4_cts_scan_order.rpt w]
 puts $report [format "%-6s %-12s %6s %12s %12s %10s %10s" chain domain flops "length was" "length now" "short was" "short now"]
 set totals {0.0 0 0.0 0}
 set chain_report [open $report_dir/4_cts_scan_chains.txt w]
+foreach domain {clk ingress_clk ring_clk} {
+  set head_mean($domain) [register_mean $domain]
+}
+set heads_report [open $report_dir/4_cts_scan_heads.rpt w]
+puts $heads_report "First flop of each chain: slow clock arrival past the mean of all its domain's registers (ns, estimated routes)"
+puts $heads_report ""
 foreach chain [lsort -integer -index 0 $chains] {
   lassign $chain bit domain mux_name
   set flops $scan_flops_of($bit)
@@ -206,7 +280,9 @@ foreach chain [lsort -integer -index 0 $chains] {
   if {$scan_in == "NULL" || $mux == "NULL"} {
     utl::error FLW 43 "chain $bit has no scan input net or no scan mux $mux_name"
   }
-  set new [order_chain $old [centre_of_net $scan_in]]
+  set first_name [first_flop $old $head_mean($domain) [centre_of_net $scan_in]]
+  set new [order_chain $old $first_name]
+  puts $heads_report [format "%-6d %-12s %7.3f %s" $bit $domain [expr {$scan_slow($first_name) - $head_mean($domain)}] $first_name]
 
   set previous $scan_in
   foreach name $new {
@@ -220,6 +296,14 @@ foreach chain [lsort -integer -index 0 $chains] {
   $tail disconnect
   $tail connect $previous
 
+  foreach name [lrange $new 0 end-1] next [lrange $new 1 end] {
+    set flop [$block findInst $name]
+    if {[drives_output [[$flop findITerm Q] getNet]]} {
+      link_buffer [$flop findITerm Q] [[$block findInst $next] findITerm SCD] scan_link_$link_buffers
+      incr link_buffers
+    }
+  }
+
   lassign [chain_figures $old] old_length old_short
   lassign [chain_figures $new] new_length new_short
   puts $report [format "%-6d %-12s %6d %12.0f %12.0f %10d %10d" $bit $domain [llength $new] \
@@ -232,14 +316,19 @@ foreach chain [lsort -integer -index 0 $chains] {
   }
 }
 close $chain_report
+close $heads_report
 lassign $totals old_length old_short new_length new_short
 set summary [format "scan links: %.0f um with %d estimated short of %.2f ns before, %.0f um with %d after" \
   $old_length $old_short $link_target $new_length $new_short]
 puts $report ""
 puts $report $summary
+puts $report "scan links from flops that drive output pads, each behind a buffer beside its flop: $link_buffers"
 close $report
 puts $summary
 puts "scan order: repair buffers left without loads: [remove_unloaded_buffers] removed"
+puts "scan order: $link_buffers scan links from flops that drive output pads behind a buffer"
+global_connect
+detailed_placement
 
 # Hold slack of every shift link as the timer sees it, for the stage report.
 # The first flop of a chain takes its data from a scan input, which is a
