@@ -243,7 +243,13 @@ proc protect_net {name pins} {
 proc add_diode {iterm} {
   global block diode_cell
   set inst [$iterm getInst]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] eco_diode_[incr ::diode_count]]
+  incr ::diode_count
+  # The finishing pass skips the names that the first pass gave.
+  set name eco_diode_[incr ::diode_name]
+  while {[$block findInst $name] != "NULL"} {
+    set name eco_diode_[incr ::diode_name]
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] $name]
   set box [$inst getBBox]
   $diode setLocation [$box xMax] [$box yMin]
   $diode setPlacementStatus PLACED
@@ -362,6 +368,7 @@ foreach inst [$block getInsts] {
 }
 set ::delay_count 0
 set ::diode_count 0
+set ::diode_name 0
 set ::antenna_buffers 0
 set ::protected [dict create]
 
