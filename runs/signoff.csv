@@ -1,16 +1,16 @@
 name,figure,value
 genet_fmt,bench_egress_mbps,400
 genet_fmt,bench_packer_mbps,800
-genet_fmt,cell_area_um2,586469
+genet_fmt,cell_area_um2,494830
 genet_fmt,core_area_um2,5.21538e+06
 genet_fmt,die_area_um2,8.96835e+06
 genet_fmt,excepted_endpoints,1412
 genet_fmt,exceptions,17
-genet_fmt,hold_slack_ns,0.071287
+genet_fmt,hold_slack_ns,0.078376
 genet_fmt,max_delays_ns,10
 genet_fmt,period_ns,10
-genet_fmt,power_mw,50.6548
-genet_fmt,setup_slack_ns,0.289694
+genet_fmt,power_mw,47.8898
+genet_fmt,setup_slack_ns,0.548628
 genet_fmt,synth_cells,20961
-genet_fmt,timed_endpoints,34450
-genet_fmt,wire_length_um,3.64515e+06
+genet_fmt,timed_endpoints,34465
+genet_fmt,wire_length_um,3.57821e+06
