@@ -115,6 +115,12 @@ is an upper bound only. Simultaneous switching of the 32 egress data outputs has
 Power
 -----
 
+The table below is that of release 1.0 as released, without wire parasitics (run record *Power and area
+recovery after release 1.0*). Release 1.1, measured with its final SPEF (run ``rebuild_1_1``, run record
+*Release 1.1*), draws 25.322 mW of standard-cell power and 31.883 mW in the core at full load, 3.647 mW
+(standard cells) idle, 11.797 mW (core) at quarter load and 24.118 mW (core) in BIST. Its pads draw 35.785 mW
+at full load, and its own static drop estimate is 4.11 mV on VDD and 4.57 mV on VSS.
+
 Power by state comes from ``scripts/power_figures`` on the final netlist of run ``closing`` with parasitics
 extracted from the final database, at the typical corner (1.2 V and 3.3 V, 25 C). Activity is recorded in a
 window of each testbench run without cell delays, so glitch power is left out. Core is standard cells plus

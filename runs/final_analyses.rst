@@ -62,6 +62,10 @@ power-figures gating-check ir-budget``), ``scripts/signoff_ir_summary build/sign
 Power by state
 --------------
 
+The figures of this section carry no wire parasitics: the script extracted them in its session, and the timer
+never read them (run record *Power and area recovery after release 1.0*). The figures of release 1.1 are in run
+record *Release 1.1*.
+
 Power is OpenSTA's at the typical corner (``typ_1p20V_25C``, I/O cells ``typ_1p2V_3p3V_25C``) with
 parasitics extracted in the session with the kit's OpenRCX rules and propagated clocks. Activity is that of
 the final netlist in Verilator over one window of a testbench run, taken as the difference of two runs of one

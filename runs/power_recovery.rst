@@ -233,6 +233,8 @@ fast corner, as in release 1.0.
 Open
 ----
 
+Release 1.1 closed the items below (run record *Release 1.1*). They are left as this record listed them at the tree stage.
+
 - The clk registers still spread over 1.18 ns at the tree stage, most of it in the ungated branch, whose latest
   registers arrive 0.96 ns after the mean.
 - Not yet done: the scan chains in clock order after the tree, the trim of the SRAM lead, the faster metal fill,

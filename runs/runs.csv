@@ -37,3 +37,8 @@ rebuild,18b0583,sign-off (make signoff from an empty folder),0.290,,0.071,0,0,58
 release_1_0_rebuild,18b0583,release,0.290,,0.071,0,0,586470,release.rst
 place_tie_sharing,171f159,placement,0.563,0.000,,,,422267,tie_sharing.rst
 tree_trial,e4db1e4,clock tree (make cts),,,,,,,power_recovery.rst
+recovery,c7976a2,sign-off (make signoff from an empty folder),0.553,,0.058,0,0,494395,release_1_1.rst
+window_trial,c7976a2,sign-off timing and crossings (signoff run --only),-0.052,,-0.017,,,,release_1_1.rst
+finishing_trial,230a859,sign-off timing and crossings (signoff run --only),0.549,,0.078,,,494830,release_1_1.rst
+rebuild_1_1,230a859,sign-off (make signoff from an empty folder),0.549,,0.078,0,0,494830,release_1_1.rst
+release_1_1,393cc9b,release,0.549,,0.078,0,0,494830,release_1_1.rst

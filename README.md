@@ -9,110 +9,106 @@ has 94 pads and ten SRAM macros on a die of 2994.72 um square.
 
 ![Final layout](doc/images/genet_fmt_routed.png)
 
-*Final layout of run `closing` (database of commit a83b74e, equal to that of run `rebuild`): pad ring with
-bond pads, the ten SRAM macros (blue), the cell rows shaded by logic density, and the clock nets on Metal4 and
-Metal5 (red). Drawn by `scripts/chip_image.py` from the final DEF.*
+*Final layout of release 1.1 (run `rebuild_1_1`): pad ring with bond pads, the ten SRAM macros (blue), the cell
+rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by `scripts/chip_image.py`
+from the final DEF.*
 
 ## Status
 
-Genet-FMT is **signed off** as release 1.0, at commit 18b0583. From a clean checkout of that commit, with
-`build/` linked to an empty folder, `make signoff THREADS=8` built every stage, the GDS and the views, ran
-`signoff run --record` over every check with the project's own checks beside it, and ended SIGNOFF PASS (run
-`rebuild`, 23:23 on 2026-12-21 to 04:31 on 2026-12-22, 5 h 7 min). `make release THREADS=8` then ran `signoff
-run --release` on the same build with nothing in `signoff/pending`, from 03:11 to 04:05 on 2026-12-22 (run
-record *Release 1.0*). They ended
+Genet-FMT is **signed off** as release 1.1 at commit 393cc9b. Release 1.0 (commit 18b0583) stays signed off as
+it was. The commits after 393cc9b change only documents, the layout picture, the generated pinout table and the
+run table.
+
+Release 1.1 has the RTL, testbench, outline, constraints and targets of release 1.0. What changed is the back end:
+
+- clock gates copied where their registers lie far apart, with a trunk chain to each root gate;
+- smaller tree buffers and fewer balancing stages;
+- scan chains stitched again in clock order after the tree;
+- tie cells shared among nearby loads;
+- an SRAM lead of 1.1 ns;
+- an ECO with a finishing pass;
+- a faster metal fill.
+
+Run record *Release 1.1* gives both releases side by side, with the run behind each figure.
+
+The release 1.1 figures come from run `rebuild_1_1`, a clean clone with `build/` linked to an empty folder.
+`make views THREADS=8` built every stage and the views at commits 2937eb1 and dea3f94; the second differs only in
+`flow/eco.tcl` and was checked out before the ECO began. `make signoff THREADS=8` then ran at commit 230a859,
+which adds the views it built, on the same build. It ended
 
     SIGNOFF PASS genet_fmt: 30 passed; not applicable: frozen, levels, faults, record
+
+with `lock` compared (limits and testbench) and every own check passing beside it. `make release THREADS=8` ran
+`signoff run --release` on the same build at commit 393cc9b, which adds the record of `make signoff`, with nothing in `signoff/pending`, from 02:37 to
+02:59 on 2026-12-23 (the DRC check, the kit's main deck and density, 1,359 s):
+
     SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
 
-Work after release 1.0 recovers power and area at the clock tree's cause with the same RTL, outline and targets
-(run record *Power and area recovery after release 1.0*). It is not signed off: the new tree (commit e4db1e4), the
-shared tie cells and the power classes have run only up to the tree stage (run ``tree_trial``). That work also
-found that ``scripts/power_figures`` and ``scripts/ir_budget`` measured release 1.0 without wire parasitics.
-Both now read the final SPEF. Measured again that way, release 1.0 draws 29.243 mW of standard-cell power at full
-load and 3.383 mW idle (11.6%), and its own static drop estimate is 4.77 mV on VDD and 6.88 mV on VSS. The power
-and drop rows below give the figures as released, without wires.
+Every database of `rebuild_1_1` from placement to the final stage equals by SHA-256 that of an earlier build
+of the same flow in the project's checkout (run `finishing_trial`).
 
-The record check is not compared in the run that writes the record. `make signoff` wrote `runs/signoff.csv`
-equal to the committed record, which the release run then compared.
+Rebuilding release 1.0: `git checkout 18b0583`, link `build/` to an empty folder, and run `make signoff
+THREADS=8` (5.1 h on the machine of run `rebuild`), then `make release THREADS=8`. Run record *Release 1.0*
+gives what that run wrote and its SHA-256 sums.
 
-Run `closing` (run record *Closure of the first full run's misses*, section *Run closing*) took the three
-misses of run `final` at their causes and ran again from the route database of run `final`: the ECO
-(commit 00c2afd, equal byte for byte at a83b74e), the final stage, the GDS with the new fill (106bb51) and the
-views (committed in eaba5b7), and passed its release run at commit cfb9c23. Run `rebuild` wrote the same
-databases, netlists, SPEF and views byte for byte at every stage; its GDS differs only in the dates of the
-structure headers. Commit 18b0583 differs from cfb9c23 only in documents, the layout picture and the
-generated pinout table.
+The own power figures of release 1.0 as released carried no wire parasitics (run record *Power and area
+recovery after release 1.0*). Since then, `scripts/power_figures` and `scripts/ir_budget` read the final
+SPEF. Measured that way, release 1.0 draws 29.243 mW of standard-cell power at full load. The table gives
+release 1.1 measured with the SPEF, and release 1.0 both ways.
 
-The release runs ran the kit's main deck (591 rules) and its density deck, with no marker. They leave the
-kit's extra rules out for a design above 10,000 cells. The DRC check of `make signoff` in run `rebuild` ran
-every deck (863 rules and density) with no marker (5,808 s), as `signoff run --only drc` had on the GDS of run
-`closing` (5,658 s).
+- **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*), with one
+  report-driven change before release 1.0 (commit e3d53ab). Release 1.1 changes no RTL, and `tb/` equals the
+  locked testbench.
+- **Outline**: a core of 2284.32 x 2283.12 um and a die of 2994.72 um square, as in release 1.0.
+- Timing is sign-off's, per mode and corner, with extracted parasitics and 5% derates.
 
-- **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*). One change
-  after the freeze, called for by the slack report of run `release`, gives each root gate a register for its
-  reset term and the egress outputs pad registers of their own (commit e3d53ab, run record *Closure of the
-  first full run's misses*).
-- **Outline**: the placed area of the frozen RTL, 2.714 mm2 with the macros, gives at 52% a core of
-  2284.32 x 2283.12 um and a die of 2994.72 um square, which the specification's limits hold as a goal.
-- Figures below come from run `rebuild` at commit 18b0583 and are equal to those of run `closing`: the
-  sign-off checks and the record from its `make signoff` (`signoff run --record`), and the project's own
-  checks from the same `make signoff` on the same database. Timing is sign-off's, per mode and corner with extracted parasitics and 5% derates.
-
-| target | specification | measured | source |
-|---|---|---|---|
-| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.290 ns (func and bist, slow); hold met, worst +0.071 ns (fast, every mode); removal +0.332 ns (fast), recovery +1.417 ns (slow); root gate enables +1.349 ns setup, +0.497 ns hold | `signoff run`, slack |
-| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | all 34 egress outputs meet setup (worst +0.926 ns, `egress_data[31]`, slow) and hold (worst +0.132 ns, `egress_first`, fast); scan outputs in shift mode met (worst hold +0.236 ns, `egress_data[18]`, fast); `ingress_credit` setup +0.434 ns | slack, output_setup, output_hold |
-| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.456 ns at `queue_data[3][57]_reg` (clk, slow), 0.135 ns on ingress_clk; clock pin slew 50.5 ps; clk mean arrival 4.311 ns (slow) | clocks |
-| egress rate | at least 400 MB/s | 400.00 MB/s | bench `workload`, RTL |
-| packer rate | LANES x 100 MHz | 800 MB/s (LANES = 8) | bench `backlog`, RTL |
-| size | about 29,000 instances | 29,630 standard cells without fill (4,447 flops, 2,135 delay cells, 638 diodes, 4,341 tie cells), 10 macros, 94 pads | final database |
-| core utilization | 52% at the outline | 52% placed, 55% routed (tree, repairs and diodes) | placement and final database |
-| flops behind a clock gate | at least 95% | 97.1% (4,317 of 4,447 flops, 138 gates) | `scripts/gating_check`, final database |
-| scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 22 of clk (141 to 142 flops), 8 of ingress_clk (147 to 148), 2 of ring_clk (77) | `scripts/scan_shift_sim`, final netlist |
-| idle power | at most 15% of full load | 11.9% (2.655 of 22.221 mW standard-cell power) | `scripts/power_figures`, final netlist and parasitics |
-| quarter-load power | at most 40% of full load | 36.1% (10.402 of 28.782 mW core power) | as above |
-| BIST power | no more than full load | 80.9% of full-load core power (23.297 mW, of which 14.972 mW in the macros) | as above |
-| static IR drop | at most 1.6% per rail (2% at 1.25 times full load) | sign-off 0.161% on VDD (1.94 mV) and 0.164% on VSS (1.97 mV), fed at the supply pads; own estimate 0.33% on VDD and 0.30% on VSS with sources on the pad links | `signoff run`, ir; `scripts/ir_budget` |
-| SRAM enables | only on accessed cycles | no enabled cycle without an access on any of the ten macros, functional and BIST ports | `scripts/gating_check` |
-| BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported; the self-test on a copy with bank 2's BIST data tied low fails bank 2 alone | `scripts/bist_netlist_sim`, final netlist |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 16 of 20 (80%) | mutants |
-| DRC | clean | no marker in any deck: the kit's 863 rules and density (`make signoff`, 5,808 s); the main deck and density also in the release run (3,217 s) | drc |
-| LVS | clean | 25 of 25 items pass | lvs |
-| antenna | clean | no net over the rule (the 16 mA output pads' inputs have no gate area in their LEF and are not checked) | antenna |
-| electrical | Liberty's slew, capacitance and fanout | met at every corner; worst capacitance 275.7 fF at `place5258/X` (at most 300), slow | electrical |
-| hand-off views | LEF, Liberty by corner, SDC by mode, equal to the built ones | the committed views equal the built ones (7 of 7); every view reads back, and the SDC views time within 0.07 ns of sign-off in every mode and corner | rebuilt; `make views-readback` |
+| target | specification | release 1.1 (run `rebuild_1_1`) | release 1.0 (run `rebuild`) | source |
+|---|---|---|---|---|
+| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.549 ns (`ingress_credit` output, func and bist, slow), +5.964 ns in shift; hold met, worst +0.078 ns (`ingress_data[0]` to `capture_data[0]_reg`, fast, every mode); removal +0.212 ns (fast), recovery +2.890 ns (slow) | setup +0.290 ns, hold +0.071 ns | `signoff run`, slack |
+| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | all egress outputs meet setup (worst +0.980 ns, `egress_data[28]`, slow) and hold (worst +0.101 ns, `egress_valid`, fast); scan outputs in shift hold +0.101 ns; `ingress_credit` setup +0.549 ns | egress setup +0.926 ns, hold +0.132 ns; `ingress_credit` +0.434 ns | slack, output_setup, output_hold |
+| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.235 ns on clk (`pad_data[4]_reg`, slow), 0.191 ns on ingress_clk, 0.105 ns on ring_clk; 1.356 ns on clk in shift (limit 1.5); clock pin slew 53.4 ps; mean arrival 3.468 ns on clk, 2.423 on ingress_clk, 2.128 on ring_clk (slow); `clock_skew_ns` 2.093 ns | port skew 0.456 ns (clk, slow); clk mean 4.311 ns; `clock_skew_ns` 2.549 ns | clocks |
+| egress and packer rates | 400 MB/s; LANES x 100 MHz | 400.00 MB/s; 800 MB/s | the same | bench |
+| size | about 29,000 instances | 23,824 standard cells without fill (4,447 flops, 469 delay cells, 574 diodes, 1,020 tie cells), 10 macros, 94 pads; 494,830 um2 | 29,630 cells (2,135 delay cells, 4,341 ties); 586,470 um2 | final database, size |
+| hold delay cells | at most 1,000, at most 100 on shift links | 475 hold cells: 72 on shift links, 120 on scan input pads, 104 on SRAM inputs, 37 on ingress inputs, 26 on crossings, 116 other | 2,142: 1,262 on shift links | `make hold-cells` |
+| core utilization | 52% at the outline | 53% routed | 55% routed | final database |
+| full-load power | at least 5% below release 1.0 | 25.322 mW standard-cell power, 13.4% below release 1.0's 29.243 mW with SPEF | 29.243 mW with SPEF (22.221 mW as released, without wires) | `scripts/power_figures` |
+| idle power | at most 15% of full load | 14.4% (3.647 of 25.322 mW) | 11.6% with SPEF (11.9% as released) | `scripts/power_figures` |
+| quarter-load power | at most 40% of full load | 37.0% (11.797 of 31.883 mW core power) | 36.9% with SPEF | as above |
+| BIST power | no more than full load | 75.6% (24.118 mW) | 72.3% with SPEF | as above |
+| flops behind a clock gate | at least 95% | 97.1% (4,317 of 4,447, 143 gates) | 97.1% (138 gates) | `scripts/gating_check` |
+| SRAM enables | only on accessed cycles | no enabled cycle without an access on any of the ten macros | the same | `scripts/gating_check` |
+| scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 22 of clk (141 to 142 flops), 8 of ingress_clk (147 to 148), 2 of ring_clk (77), in clock order after the tree, with no lockup latch | 32 of 32 | `scripts/scan_shift_sim`, final netlist |
+| BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported | the same | `scripts/bist_netlist_sim`, final netlist |
+| static IR drop | at most 1.6% per rail | sign-off 0.140% on VDD (1.68 mV) and 0.136% on VSS (1.63 mV), fed at the supply pads; own estimate 0.34% on VDD (4.11 mV) and 0.38% on VSS (4.57 mV) at 31.90 mW with the final SPEF | sign-off 0.161% and 0.164% | `signoff run`, ir; `scripts/ir_budget` |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.4% and 98.3%; 27 of 30 and 16 of 20 (the locked bench, RTL unchanged) | the same | coverage, mutants |
+| DRC | clean | no marker in any deck: the kit's 863 rules and density (`make signoff`, 2,410 s); the main deck and density again in the release run, no marker (1,359 s) | no marker | drc |
+| LVS | clean | 25 of 25 items; 199,083 instances, 23,956 nets and 86 ports compared | 25 of 25 | lvs |
+| antenna, electrical | clean; Liberty's slew, capacitance and fanout | no net over the rule; every pin within its limits at every corner | the same | antenna, electrical |
+| hand-off views | equal to the built ones | 7 of 7 equal | 7 of 7 | rebuilt |
+| metal fill | the same fill, faster | 49 s against 16 min 6 s, with the same geometry on every layer by XOR | 38 min on the machine of release 1.0 | run record *Release 1.1*, section *Metal fill* |
 
 Closed:
 
 - Specification (*Genet-FMT plan*, *Genet-FMT interface*, *Genet-FMT integration notes*), the *Design review*
-  table with each row's covering test or run, and the Python reference model with its hand-worked cases.
-- RTL of every unit, frozen, with one report-driven change (a reset register beside each root gate, egress pad
-  registers); the self-checking testbench (11 runs), coverage and mutants at their bars.
-- Constraints for `func`, `shift` and `bist` with port budgets from the clock pins; the flow SDC.
-- Synthesis, floorplan at the frozen outline, pad ring with bond pads, power grid, 32 scan chains shared among
-  the domains by their flops, placement with the egress registers at their pads, the clock tree balanced on
-  global routes with SRAM branches ahead, an egress branch that gives the forwarded clock its lead, global and
-  detailed routing, the scripted ECO on the routed database (extracted repairs with a capacitance margin,
-  port-register clock branches against sign-off's mean, scan-leg delay cells, antenna diodes and buffers),
-  fill cells, final views, the GDS with the kit's seal ring and tiled fill, and the hand-off views
-  (`make views`), committed where small and confirmed by sign-off's `rebuilt` check.
-- A full `make signoff` from an empty folder at the release commit (run `rebuild`), equal to run `closing` at
-  every stage, and the release run on its build.
-- The three misses of run `final`: the M2Fil.h density marker, the port skew at `credit_taken_reg` and the
-  capacitance at `place4187/X` (run record *Closure of the first full run's misses*, section *Run closing*).
+  table, the Python reference model and its hand-worked cases.
+- RTL of every unit, frozen. The locked self-checking testbench (11 runs), with coverage and mutants at their
+  bars.
+- Constraints for `func`, `shift` and `bist` with port budgets from the clock pins, and the flow SDC.
+- The full flow to GDS and hand-off views, with the back end of release 1.1 above.
+- Release 1.0 and release 1.1, each with a full `make signoff` from an empty folder and a release run.
 - The project's own checks on the final netlist and database: scan shift of all 32 chains, four-state
   simulation, BIST on all ten macros with an injected fail and the self-test, power by state, gating and SRAM
   enables, and the static drop per rail.
 
 Open:
 
-- **Port skew margin**: `queue_data[3][57]_reg` is 0.456 ns past the clk mean at the slow corner, 44 ps inside
-  the limit. The tree stage still balances its own set of port registers on global-route estimates; the ECO
-  moves those that sign-off's measure finds more than 0.45 ns late, and leaves this one, whose upper net
-  already drives eight loads.
-- **Fill time**: the metal fill now takes about 38 minutes of the GDS stage, against about 8 before.
+- **Idle margin**: idle power is 14.4% of full load, 0.15 mW inside the 15% limit. The trunk chains and the
+  shared delay ahead of the early root gates toggle in idle too (run record *Release 1.1*, section *Power by
+  class*).
+- **Shift-mode port skew**: 1.356 ns at `stage_valid[3]_reg`, on the egress branch that leads the forwarded
+  clock, 0.144 ns inside that mode's 1.5 ns limit.
+- **Clock spread**: the clk registers spread over 1.87 ns at sign-off (slow), from the egress lead branch to the
+  ungated branch.
 - **Not analysed or not made**: capture-mode timing and test patterns, power in scan shift, the IOVDD and
   IOVSS currents and simultaneous switching of the outputs (*Genet-FMT integration notes*, section *Limits
   and open items*); mutant survivors 1, 28, 31, 95, 102, 105 and 111 stand at the bar.
@@ -129,7 +125,7 @@ Open:
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `scripts/` | the floorplan and scan check, netlist simulations, power, gating and drop scripts, the hold cell report, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `views/` | the committed hand-off views of run `closing`: LEF, Liberty by corner, SDC by mode, written by `make views` |
+| `views/` | the committed hand-off views of release 1.1 (run `rebuild_1_1`): LEF, Liberty by corner, SDC by mode, written by `make views` |
 | `doc/` | plan, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 
@@ -149,7 +145,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make early` | `signoff run --early` on the placed database |
 | `make vectors` | regenerates the bench's replay stream from the model |
 | `make mode-timing` | placed timing of each sign-off mode |
-| `make cts route eco finish gds` | clock tree, routing, the ECO on the routed database, final views and the GDS with seal ring and fill |
+| `make cts route eco finish gds` | clock tree with the scan chains in clock order, routing, the ECO in two passes on the routed database, final views and the GDS with seal ring and fill |
 | `make hold-cells` | where the final database's hold delay cells sit, by class of hold path |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into `build/views` from the final database |
 | `make views-readback` | reads every view back and sets its slacks beside the sign-off run's (`SIGNOFF_REPORT=...`) |
@@ -158,8 +154,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make pinout RUN="..."` | writes `doc/pinout.rst` from the final database and the pad list, and fails where they disagree |
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
-| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; 5.1 h at 8 threads from an empty folder (run `rebuild`) |
-| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending; 54 min at 8 threads (release 1.0) |
+| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; about 1 h 45 min at 8 threads from an empty folder on this machine (run `rebuild_1_1`, counting only the build and sign-off; 5.1 h for release 1.0's run `rebuild` on a slower one) |
+| `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending; 22 min at 8 threads (release 1.1) |
 
 The test command, which CI runs, is:
 
