@@ -73,8 +73,8 @@ Its verdict::
 
     SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
 
-The commits after 393cc9b change only documents, the layout picture, the generated pinout table and the run
-table. None of them is read by sign-off or by a stage of the flow.
+The commits after 393cc9b change only documents, the layout picture, the generated pinout table with the
+header text of its generator, and the run table. None of them is read by sign-off or by a stage of the flow.
 
 Release 1.0 and 1.1 side by side
 --------------------------------

@@ -16,8 +16,8 @@ from the final DEF.*
 ## Status
 
 Genet-FMT is **signed off** as release 1.1 at commit 393cc9b. Release 1.0 (commit 18b0583) stays signed off as
-it was. The commits after 393cc9b change only documents, the layout picture, the generated pinout table and the
-run table.
+it was. The commits after 393cc9b change only documents, the layout picture, the generated pinout table with
+the header text of its generator, and the run table.
 
 Release 1.1 has the RTL, testbench, outline, constraints and targets of release 1.0. What changed is the back end:
 
