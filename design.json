@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=bist",
       "+test=ring",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=rates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,7 @@ module genet_tb;
 
   localparam int RING_HISTORY = 1024;
   localparam int WRITE_CHANNEL_BUFFER = 64;
+  localparam int EGRESS_CREDIT_LIMIT = 255;
   localparam int VECTOR_MAX = 1 << 19;
 
   // PORTS
@@ -306,6 +307,15 @@ module genet_tb;
     host_push({1'b1, access_point ? 4'h3 : 4'h2, 28'd0}, 0);
   endfunction
 
+  // Background source of records, lengths drawn from feed_low to feed_high
+  bit feeding;
+  int feed_low;
+  int feed_high;
+
+  always @(negedge ingress_clk)
+    if (feeding && host_word_queue.size() < 40)
+      send_record(random_range(feed_low, feed_high));
+
   task automatic wait_host_idle();
     longint limit;
     limit = clk_cycle + 200000;
@@ -337,6 +347,12 @@ module genet_tb;
   int wc_reset_cycles;
   bit wc_marker_previous;
   int wc_markers;
+  int wc_release_edges;
+  int wc_marker_edges;      // falling edges from the release of rst_n to the marker
+  bit wc_probe;
+  int wc_probe_edge;        // rising edge after the marker that samples the single credit
+  int wc_extra_credits;     // granted one a cycle whatever the buffer holds
+  int wc_grant_budget;      // -1 for no limit
   int core_resets;
   logic [31:0] wc_dataset[DATASET_WORDS];
   logic [31:0] wc_expected[DATASET_WORDS];
@@ -348,6 +364,7 @@ module genet_tb;
   longint wc_words_since_marker;
   longint wc_first_cycle[$];
   longint wc_last_cycle[$];
+  int wc_last_credits[$];
   bit vectors_mode;
   logic [35:0] vector_ingress[VECTOR_MAX];
   logic [35:0] vector_egress[VECTOR_MAX];
@@ -369,8 +386,10 @@ module genet_tb;
         if (wc_reset_cycles >= 3 && egress_valid !== 1'b0)
           report_error("egress_valid is not low while the core is in reset");
         wc_marker_previous = 0;
+        wc_release_edges = 0;
       end else begin
         wc_reset_cycles = 0;
+        wc_release_edges++;
         if (egress_valid !== 1'b0 && egress_valid !== 1'b1 || egress_first !== 1'b0 && egress_first !== 1'b1) begin
           report_error("egress_valid or egress_first is unknown");
         end else if (egress_first && !egress_valid) begin
@@ -385,6 +404,7 @@ module genet_tb;
           wc_quiet = 33;
           wc_armed = 1;
           wc_words_since_marker = 0;
+          wc_marker_edges = wc_release_edges;
           if (wc_in_dataset)
             report_error("egress restart marker inside a dataset");
           wc_in_dataset = 0;
@@ -395,6 +415,13 @@ module genet_tb;
                                  wc_outstanding));
         end
         wc_marker_previous = egress_first && !egress_valid;
+
+        // single credit placed against the marker, counted only past the quiet time
+        if (wc_probe && wc_release_edges == wc_probe_edge + 3) begin
+          egress_credit = 1'b1;
+          if (wc_probe_edge > 32)
+            count_credit();
+        end
       end
       if (wc_drain_period > 0) begin
         wc_drain_count++;
@@ -404,14 +431,27 @@ module genet_tb;
         end
       end
       // The write channel keeps granting while the chip is in reset, since it learns of the reset only from the marker.
-      if (wc_quiet > 0)
+      if (wc_quiet > 0) begin
         wc_quiet--;
-      else if (wc_armed && !wc_hold && wc_buffer + wc_outstanding < WRITE_CHANNEL_BUFFER) begin
+      end else if (wc_armed && wc_extra_credits > 0) begin
         egress_credit = 1'b1;
-        wc_outstanding++;
+        wc_extra_credits--;
+        count_credit();
+      end else if (wc_armed && !wc_hold && wc_grant_budget != 0 &&
+                   wc_buffer + wc_outstanding < WRITE_CHANNEL_BUFFER) begin
+        egress_credit = 1'b1;
+        if (wc_grant_budget > 0)
+          wc_grant_budget--;
+        count_credit();
       end
     end
   end
+
+  // The chip keeps at most 255 credits and loses the rest
+  function automatic void count_credit();
+    if (wc_outstanding < EGRESS_CREDIT_LIMIT)
+      wc_outstanding++;
+  endfunction
 
   function automatic void take_egress_word();
     if (!wc_armed || wc_outstanding == 0)
@@ -449,6 +489,7 @@ module genet_tb;
     if (wc_word_count == DATASET_WORDS) begin
       wc_in_dataset = 0;
       wc_last_cycle.push_back(clk_cycle);
+      wc_last_credits.push_back(wc_outstanding);
       wc_datasets_received++;
       wc_datasets_since_reset++;
       check_dataset();
@@ -660,12 +701,16 @@ module genet_tb;
   // RESETS
   task automatic assert_core_reset();
     @(negedge clk);
+    drive_core_reset();
+  endtask
+
+  function automatic void drive_core_reset();
     rst_n = 1'b0;
     core_resets++;
     host_clear();
     if (credits_since_ingress_reset > 0)
       link_down_expected = 1;
-  endtask
+  endfunction
 
   task automatic release_core_reset();
     @(negedge clk);
@@ -891,6 +936,15 @@ module genet_tb;
     wc_reset_cycles = 0;
     wc_marker_previous = 0;
     wc_markers = 0;
+    wc_release_edges = 0;
+    wc_marker_edges = 0;
+    wc_probe = 0;
+    wc_probe_edge = 0;
+    wc_extra_credits = 0;
+    wc_grant_budget = -1;
+    feeding = 0;
+    feed_low = 64;
+    feed_high = 64;
     core_resets = 1;
     wc_word_count = 0;
     wc_in_dataset = 0;
@@ -963,6 +1017,7 @@ module genet_tb;
       "bist": test_bist();
       "ring": test_ring();
       "vectors": test_vectors();
+      "rates": test_rates();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -411,6 +411,60 @@
   endtask
 
   // RESETS
+  // rst_n rises a quarter cycle after a rising edge of clk, so that the write channel model counts the edges from
+  // the release to the marker without a race against its own falling-edge process.
+  task automatic release_core_reset_off_edge();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    judge_egress = 1;
+  endtask
+
+  // One credit is granted so that it is sampled on rising edge m + offset, m being the edge that launches the marker.
+  // A flush then closes a half with one record, and the chip must send a word exactly when that credit counts.
+  task automatic probe_quiet_credit(input int offset, input bit whole_dataset);
+    longint expected;
+    string name;
+    name = $sformatf("m%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    wc_hold = 1;
+    assert_ingress_reset();
+    assert_core_reset();
+    wait_clk(12);
+    wc_probe_edge = offset;
+    wc_probe = 1;
+    release_core_reset_off_edge();
+    wait_marker(core_resets);
+    if (wc_marker_edges != 4)
+      report_error($sformatf("restart marker launched on rising edge %0d after rst_n rose, not the third",
+                             wc_marker_edges - 1));
+    wait_clk(offset + 4);
+    wc_probe = 0;
+    release_ingress_reset();
+    wait_link_up();
+    send_record(9);
+    wait_host_idle();
+    request_flush();
+    wait_clk(40);
+    expected = offset > 32 ? 1 : 0;
+    $display("single credit sampled on edge %s: %0d egress words", name, wc_words_since_marker);
+    if (wc_words_since_marker != expected)
+      report_error($sformatf("single credit sampled on edge %s after the marker: %0d egress words, expected %0d", name,
+                             wc_words_since_marker, expected));
+
+    // rest of the dataset on exactly 8191 more credits
+    if (whole_dataset) begin
+      wc_grant_budget = DATASET_WORDS - 1;
+      wc_hold = 0;
+      wait_datasets();
+      wait_clk(100);
+      if (wc_words_since_marker != DATASET_WORDS)
+        report_error($sformatf("%0d egress words on the credit of edge %s and 8191 more, expected 8192",
+                               wc_words_since_marker, name));
+      wc_grant_budget = -1;
+    end
+    wc_hold = 0;
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [1:0] status;
@@ -419,6 +473,8 @@
     longint limit;
     longint truncations;
     int cycles;
+    int quiet_edges[8];
+    quiet_edges = '{-2, 0, 1, 30, 31, 32, 34, 35};
     start_chip(1);
 
     // core reset while egress streams into a slow write channel (R12)
@@ -562,6 +618,13 @@
     request_flush();
     wait_datasets();
     reg_check(ERROR, 32'h0, "error flags after a short ingress reset");
+
+    // single egress credit around the end of the quiet time
+    foreach (quiet_edges[i])
+      probe_quiet_credit(quiet_edges[i], 0);
+    probe_quiet_credit(33, 1);
+    wait_quiet();
+    reg_check(ERROR, 32'h0, "error flags after the quiet time probes");
 
     // both resets, core released first (R7)
     assert_ingress_reset();
@@ -754,10 +817,70 @@
     ring_idle(48);
   endtask
 
+  // CORE RESET UNDER A RING FRAME
+  // Waits for the rising edge of ring_clk that samples the marked bit. Rising edges are used because the ring master
+  // updates ring_marks on falling edges, where the wake-up order against it is not defined.
+  task automatic wait_marked_bit(input int marks);
+    do
+      @(posedge ring_clk);
+    while (ring_marks == marks);
+  endtask
+
+  task automatic pulse_core_reset_after(input real delay, input int cycles);
+    #(delay);
+    drive_core_reset();
+    wait_clk(cycles);
+    release_core_reset();
+    wait_marker(core_resets);
+  endtask
+
+  task automatic read_across_core_reset(input int delay, inout int busy, inout string failed);
+    logic [1:0] status;
+    logic [31:0] value;
+    int ticket;
+    int marks;
+    marks = ring_marks;
+    ticket = ring_send(CHIP_ADDRESS, 1, IDENT, 32'h0, 1, 11);
+    wait_marked_bit(marks);
+    pulse_core_reset_after(real'(delay), 12);
+    ring_collect(ticket, status, value);
+    if (status === 2'b10) begin
+      busy++;
+    end else if (status !== 2'b01 || value !== IDENT_VALUE) begin
+      $display("read of IDENT with rst_n falling %0d ns after bit 11: status %b, data %08h", delay, status, value);
+      failed = $sformatf("%s %0d", failed, delay);
+    end
+  endtask
+
+  task automatic write_across_core_reset(input int delay, input int cycles, inout int busy, inout string failed);
+    logic [1:0] status;
+    logic [31:0] value;
+    int ticket;
+    int marks;
+    marks = ring_marks;
+    ticket = ring_send(CHIP_ADDRESS, 0, BIST_CONTROL, 32'h0155_0155, 1, 43);
+    wait_marked_bit(marks);
+    pulse_core_reset_after(real'(delay), cycles);
+    ring_collect(ticket, status, value);
+    if (status === 2'b10)
+      busy++;
+    reg_read(BIST_CONTROL, value);
+    if (status !== 2'b10 && status !== 2'b01 || value !== 32'h3FF) begin
+      $display("write of BIST_CONTROL with a %0d-cycle core reset %0d ns after bit 43: status %b, then reads %08h",
+               cycles, delay, status, value);
+      failed = $sformatf("%s %0d", failed, delay);
+      reg_write(BIST_CONTROL, 32'h3FF);
+    end
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     logic [1:0] status;
     logic [5:0] unknown[4];
+    int busy;
+    string failed;
+    int pulse_cycles[2];
+    pulse_cycles = '{20, 12};
     start_chip(1);
 
     // reset values
@@ -924,6 +1047,30 @@
     reg_check(IRQ_MASK, 32'h0, "a write during a core reset is not taken");
     reg_check(ERROR, 32'h0, "error flags after a core reset");
     expect_irq(1'b0);
+
+    // read of IDENT cut by a core reset after its address
+    busy = 0;
+    failed = "";
+    for (int delay = 81; delay <= 156; delay += 5)
+      read_across_core_reset(delay, busy, failed);
+    $display("IDENT reads with rst_n falling 81 to 156 ns after bit 11: %0d of 16 answered busy", busy);
+    if (failed != "")
+      report_error($sformatf("IDENT reads cut by a core reset answered wrong with rst_n falling%s ns after bit 11",
+                             failed));
+
+    // write of BIST_CONTROL cut by a core reset after its last data bit
+    foreach (pulse_cycles[i]) begin
+      busy = 0;
+      failed = "";
+      for (int delay = 1; delay <= 71; delay += 5)
+        write_across_core_reset(delay, pulse_cycles[i], busy, failed);
+      $display("BIST_CONTROL writes with a %0d-cycle core reset 1 to 71 ns after bit 43: %0d of 15 answered busy",
+               pulse_cycles[i], busy);
+      if (failed != "")
+        report_error($sformatf("BIST_CONTROL wrong after a %0d-cycle core reset falling%s ns after bit 43 of a write",
+                               pulse_cycles[i], failed));
+    end
+    reg_check(ERROR, 32'h0, "error flags after the core resets under ring frames");
     assert_ingress_reset();
     wait_ingress(4);
     release_ingress_reset();
@@ -980,4 +1127,147 @@
       report_error($sformatf("%0d egress words came out, vectors_egress.hex has %0d", vector_egress_index,
                              vector_egress_count));
     final_checks(reference.protocol_errors > 0 ? 32'h1 : 32'h0);
+  endtask
+
+  // SUSTAINED EGRESS RATE
+  // Credits are granted one a cycle while no closed half waits. The chip keeps 255 of them, so the next dataset must
+  // stop after 255 words.
+  task automatic grant_past_limit(input int credits);
+    wc_hold = 1;
+    wait_clk(4);
+    wc_extra_credits = credits;
+    while (wc_extra_credits > 0)
+      @(negedge clk);
+    wait_clk(2);
+  endtask
+
+  // Called once the half is closed, which starts the dataset within 16 cycles. A mismatch leaves the chip's count
+  // unknown, so the model then takes it as empty to let the write channel grant again.
+  task automatic expect_stop_at_limit(input longint words_before, input int credits);
+    longint words;
+    wait_clk(EGRESS_CREDIT_LIMIT + 60);
+    words = wc_words_received - words_before;
+    $display("%0d credits granted with no closed half: %0d words sent before egress stopped", credits, words);
+    if (words != EGRESS_CREDIT_LIMIT) begin
+      report_error($sformatf("%0d credits granted with no closed half: %0d words sent, expected 255", credits,
+                             words));
+      wc_outstanding = 0;
+    end
+    wc_hold = 0;
+  endtask
+
+  function automatic real dataset_rate(input int first);
+    longint cycles;
+    cycles = wc_last_cycle[first + 2] - wc_first_cycle[first] + 1;
+    return 400.0 * 3.0 * real'(DATASET_WORDS) / real'(cycles);
+  endfunction
+
+  // A boundary is judged when the close of the next half raised ring_irq at least 16 cycles before the last word of
+  // the dataset being sent and the chip still held a credit after that word.
+  task automatic check_boundaries(input int first, input int count, input longint closes[$]);
+    longint gap;
+    longint largest;
+    longint largest_judged;
+    longint ahead;
+    int judged;
+    largest = 0;
+    largest_judged = 0;
+    judged = 0;
+    for (int index = first; index < first + count; index++) begin
+      gap = wc_first_cycle[index + 1] - wc_last_cycle[index] - 1;
+      if (gap > largest)
+        largest = gap;
+      ahead = -1;
+      foreach (closes[i])
+        if (closes[i] > wc_first_cycle[index] + 40 && closes[i] + 16 <= wc_last_cycle[index])
+          ahead = wc_last_cycle[index] - closes[i];
+      $display("datasets %0d and %0d: gap %0d cycles, next close seen %0d cycles ahead, %0d credits held",
+               index + 1, index + 2, gap, ahead, wc_last_credits[index]);
+      if (ahead < 0 || wc_last_credits[index] == 0) begin
+        report_error($sformatf("datasets %0d and %0d: next half not seen closed 16 cycles ahead, or no credit held",
+                               index + 1, index + 2));
+      end else begin
+        judged++;
+        if (gap > largest_judged)
+          largest_judged = gap;
+        if (gap != 0)
+          report_error($sformatf("egress idle %0d cycles between datasets %0d and %0d with the next half closed",
+                                 gap, index + 1, index + 2));
+      end
+    end
+    $display("largest gap between datasets: %0d cycles over %0d judged boundaries, %0d cycles over all %0d",
+             largest_judged, judged, largest, count);
+  endtask
+
+  task automatic test_rates();
+    longint closes[$];
+    longint limit;
+    longint words_before;
+    int first;
+    real rate_65;
+    real rate_random;
+    wc_hold = 1;
+    start_chip(1);
+
+    // 256 credits, then a flushed half with one record
+    grant_past_limit(256);
+    send_record(12);
+    wait_quiet();
+    first = wc_first_cycle.size();
+    words_before = wc_words_received;
+    if (first != 0 || wc_last_cycle.size() != 0)
+      report_error("datasets sent before the rate measurement");
+    request_flush();
+
+    // 65-byte records fill the other half while this one drains
+    feed_low = 65;
+    feed_high = 65;
+    feeding = 1;
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_write(IRQ_MASK, 32'h1);
+    expect_stop_at_limit(words_before, 256);
+
+    // The host turns to random lengths when dataset 4 starts and stops when dataset 7 starts. Dataset 5 therefore
+    // begins with the 65-byte records still queued, and dataset 8 holds only the rest of the queue.
+    limit = clk_cycle + 80000;
+    while (wc_last_cycle.size() < first + 7 && clk_cycle < limit) begin
+      @(negedge ring_clk);
+      if (wc_first_cycle.size() > first + 3) begin
+        feed_low = 64;
+        feed_high = 2000;
+      end
+      if (wc_first_cycle.size() > first + 6)
+        feeding = 0;
+      if (ring_irq_level === 1'b1) begin
+        closes.push_back(clk_cycle);
+        reg_write(IRQ_STATUS, 32'h1);
+        expect_irq(1'b0);
+      end
+    end
+    feeding = 0;
+    reg_write(IRQ_MASK, 32'h0);
+
+    if (wc_last_cycle.size() < first + 7) begin
+      report_error($sformatf("only %0d datasets came out under full load, not 7", wc_last_cycle.size()));
+    end else begin
+      rate_65 = dataset_rate(first + 1);
+      rate_random = dataset_rate(first + 4);
+      $display("FIGURE egress_mbps_65 %0.2f", rate_65);
+      $display("FIGURE egress_mbps_random %0.2f", rate_random);
+      $display("FIGURE egress_mbps_min %0.2f", rate_65 < rate_random ? rate_65 : rate_random);
+      if (rate_65 < 400.0)
+        report_error($sformatf("egress sent 65-byte records at %0.2f MB/s, below 400", rate_65));
+      if (rate_random < 400.0)
+        report_error($sformatf("egress sent records of 64 to 2000 bytes at %0.2f MB/s, below 400", rate_random));
+      check_boundaries(first, 6, closes);
+    end
+
+    // 400 credits once the last full half has gone, then the flush of the rest
+    grant_past_limit(400);
+    wait_quiet();
+    words_before = wc_words_received;
+    request_flush();
+    expect_stop_at_limit(words_before, 400);
+    reg_write(IRQ_STATUS, 32'h1);
+    final_checks(32'h0);
   endtask
