@@ -15,6 +15,7 @@ module egress_port (
   output logic             half_drained,
   output logic             drained_half,
   output logic             egress_half_active,
+  output logic [1:0]       early_words_read,  // first bank of a draining half read
 
   input  logic [1:0]       copy_done,
   input  logic [1:0][14:0] half_bytes_used,
@@ -27,7 +28,7 @@ module egress_port (
 );
 
   localparam int QUEUE_DEPTH = 4;             // words of 64 bits, issued or held
-  localparam int QUIET_CYCLES = 33;           // marker cycle and the 32 after it
+  localparam int QUIET_CYCLES = 32;           // edges after the marker edge
 
   // FORWARDED CLOCK
 
@@ -53,6 +54,8 @@ module egress_port (
     end
   end
 
+  // The count is loaded on the marker edge, so the edges m+1 to m+32 see it
+  // above zero and the credit sampled on m+33 is the first that counts.
   assign credit_open = ~marker_pending & (quiet_count == '0);
 
   // CREDIT INPUT REGISTER
@@ -104,6 +107,22 @@ module egress_port (
       if (issue_last) begin
         issue_half <= ~issue_half;
         issuing <= half_full[~issue_half];
+      end
+    end
+  end
+
+  // EARLY WORDS OF A DRAINING HALF
+
+  // Once every read of a half's first bank has been issued, the packer may
+  // write the bytes of a span into that bank while the rest of the half is
+  // sent. A bit is only meaningful while its half is draining, and a half
+  // that egress has left has been read completely.
+  always_ff @(posedge clk_egress or negedge rst_n) begin
+    if (!rst_n) begin
+      early_words_read <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        early_words_read[half] <= (issue_half != 1'(half)) | (issuing & (issue_word[11:10] != 2'b00));
       end
     end
   end
@@ -218,6 +237,7 @@ module egress_port (
   // OUTPUT STAGE
 
   logic [7:0] credit_count;
+  logic [7:0] credit_next;
   logic       credit_ready;
   logic       send;
   logic       word_select;                    // 0 sends bits 31:0 of the head, 1 bits 63:32
@@ -231,6 +251,18 @@ module egress_port (
   assign send = credit_ready & queue_ready;
   assign consume = send & word_select;
 
+  // A credit taken while 255 are held is lost
+  always_comb begin
+    credit_next = credit_count;
+    if (credit_taken && !send) begin
+      if (credit_count != 8'hFF) begin
+        credit_next = credit_count + 8'd1;
+      end
+    end else if (send && !credit_taken) begin
+      credit_next = credit_count - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk_egress or negedge rst_n) begin
     if (!rst_n) begin
       credit_count <= '0;
@@ -240,11 +272,7 @@ module egress_port (
       reserve_count <= '0;
       output_half <= 1'b0;
     end else begin
-      if (credit_taken && !send) begin
-        credit_count <= credit_count + 8'd1;
-      end else if (send && !credit_taken) begin
-        credit_count <= credit_count - 8'd1;
-      end
+      credit_count <= credit_next;
       if (issue && !consume) begin
         reserve_count <= reserve_count + 3'd1;
       end else if (consume && !issue) begin
@@ -329,7 +357,8 @@ module egress_port (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      credit_limit: assert (!(credit_count == 8'hFF && credit_taken && !send));
+      credit_saturation: assert (!(credit_count == 8'hFF && credit_next == 8'h00));
+      credit_underflow: assert (!(credit_count == 8'h00 && credit_next == 8'hFF));
       queue_bound: assert (reserve_count <= 3'(QUEUE_DEPTH));
       table_after_copy: assert (!(issue && in_table && !copy_done[issue_half]));
       quiet_when_gated: assert (egress_clock_enable || !(send || marker_pending));

@@ -237,6 +237,8 @@ module genet_core #(
   logic                 table_ample;
   logic                 table_room;
   logic                 next_free;
+  logic                 span_free;
+  logic                 fill_held;
   logic                 beat_valid;
   logic [LANES*8-1:0]   beat_data;
   logic [3:0]           beat_count;
@@ -271,6 +273,8 @@ module genet_core #(
     .table_ample    (table_ample),
     .table_room     (table_room),
     .next_free      (next_free),
+    .span_free      (span_free),
+    .fill_held      (fill_held),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_count     (beat_count),
@@ -335,6 +339,7 @@ module genet_core #(
   logic             half_drained;
   logic             drained_half;
   logic             egress_half_active;
+  logic [1:0]       early_words_read;
 
   logic             flush_request;
   logic             bist_start_request;
@@ -368,6 +373,8 @@ module genet_core #(
     .table_ample       (table_ample),
     .table_room        (table_room),
     .next_free         (next_free),
+    .span_free         (span_free),
+    .fill_held         (fill_held),
     .unpacker_empty    (unpacker_empty),
     .unpacker_active   (unpacker_active),
     .place_valid       (place_valid),
@@ -394,6 +401,7 @@ module genet_core #(
     .half_drained      (half_drained),
     .drained_half      (drained_half),
     .egress_half_active(egress_half_active),
+    .early_words_read  (early_words_read),
     .flush_request     (flush_request),
     .bist_start_request(bist_start_request),
     .bist_active       (bist_active),
@@ -552,6 +560,7 @@ module genet_core #(
     .half_drained       (half_drained),
     .drained_half       (drained_half),
     .egress_half_active (egress_half_active),
+    .early_words_read   (early_words_read),
     .copy_done          (copy_done),
     .half_bytes_used    (half_bytes_used),
     .half_entry_count   (half_entry_count),

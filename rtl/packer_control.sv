@@ -20,6 +20,8 @@ module packer_control (
   output logic              table_ample,
   output logic              table_room,
   output logic              next_free,
+  output logic              span_free,
+  output logic              fill_held,
   input  logic              unpacker_empty,
   input  logic              unpacker_active,
 
@@ -49,6 +51,7 @@ module packer_control (
   input  logic              half_drained,
   input  logic              drained_half,
   input  logic              egress_half_active,
+  input  logic [1:0]        early_words_read,
 
   input  logic              flush_request,
   input  logic              bist_start_request,
@@ -93,6 +96,18 @@ module packer_control (
 
   assign fill_usable = fill_free | fill_open;
   assign next_free = (half_state[!fill_half] == STATE_FREE);
+
+  // A span writes at most word 0 of the next half and its first table entry.
+  // It may therefore also enter the half that egress is sending, once egress
+  // has issued every read of that half's first bank and its table copy has
+  // ended. The half then opens when its last word has been sent, and a close
+  // never waits for the other half to drain.
+  logic [1:0] span_held;              // draining half that holds the bytes of a span
+  logic       next_draining;
+
+  assign next_draining = (half_state[!fill_half] == STATE_DRAINING);
+  assign span_free = next_free | (next_draining & early_words_read[!fill_half] & copy_done[!fill_half]);
+  assign fill_held = span_held[fill_half];
   assign room_ample = (offset[14:6] != LAST_BLOCK);
   assign table_ample = (entry_count <= 9'd508);
   assign table_room = (entry_count <= 9'd510);
@@ -297,13 +312,23 @@ module packer_control (
 
   // HALF STATES
 
-  logic drain_half;                  // next half that egress reads
+  logic       drain_half;            // next half that egress reads
+  logic [1:0] span_into;
+  logic [1:0] drained;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      span_into[h] = span & (fill_half != 1'(h));
+      drained[h] = half_drained & (drained_half == 1'(h));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_state <= '0;
       half_full <= '0;
       drain_half <= 1'b0;
+      span_held <= '0;
     end else begin
       if (half_drained) begin
         drain_half <= !drained_half;
@@ -313,7 +338,7 @@ module packer_control (
           STATE_FREE: begin
             if (fill_half == 1'(h) && (has_bytes || has_entry)) begin
               half_state[h] <= STATE_OPEN;
-            end else if (fill_half != 1'(h) && span) begin
+            end else if (span_into[h]) begin
               half_state[h] <= STATE_OPEN;
             end
           end
@@ -328,14 +353,19 @@ module packer_control (
             end
           end
           default: begin
-            if (half_drained && drained_half == 1'(h)) begin
-              half_state[h] <= STATE_FREE;
+            if (drained[h]) begin
+              half_state[h] <= (span_held[h] | span_into[h]) ? STATE_OPEN : STATE_FREE;
             end
           end
         endcase
+        if (drained[h]) begin
+          span_held[h] <= 1'b0;
+        end else if (span_into[h] && half_state[h] == STATE_DRAINING) begin
+          span_held[h] <= 1'b1;
+        end
         if (close_fire[h]) begin
           half_full[h] <= 1'b1;
-        end else if (half_drained && drained_half == 1'(h)) begin
+        end else if (drained[h]) begin
           half_full[h] <= 1'b0;
         end
       end
@@ -439,7 +469,8 @@ module packer_control (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!((has_bytes || has_entry) && !fill_usable));
-      assert (!(span && half_state[!fill_half] != STATE_FREE));
+      assert (!(span && !span_free));
+      assert (!(span_held[fill_half] && (has_bytes || has_entry)));
       assert (!(close_now && close_wait[fill_half] != 3'd0));
     end
   end

@@ -108,7 +108,9 @@ module registers (
   // HANDSHAKE
 
   // A request still high from before a core reset is ignored until it has
-  // been seen low, so it never takes effect in the new state.
+  // been seen low, so it never takes effect in the new state. The
+  // synchronizer reads low while it fills after the reset, so the request is
+  // only judged once it is primed.
   logic armed;
   logic access;
   logic write_access;
@@ -121,7 +123,7 @@ module registers (
       armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (!request_synced) begin
+      if (primed && !request_synced) begin
         armed <= 1'b1;
       end
       if (access) begin
@@ -292,11 +294,11 @@ module registers (
     endcase
   end
 
-  // Held for the ring side while acknowledge is high
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      answer_data <= '0;
-    end else if (access && request_read) begin
+  // Held for the ring side until the next read. The core reset leaves it, so
+  // that a read whose acknowledge has already entered the ring side's
+  // synchronizer when the reset clears acknowledge is answered with its value.
+  always_ff @(posedge gated_clk) begin
+    if (access && request_read) begin
       answer_data <= read_value;
     end
   end

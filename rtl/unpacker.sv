@@ -22,6 +22,8 @@ module unpacker #(
   input  logic                 table_ample,
   input  logic                 table_room,
   input  logic                 next_free,
+  input  logic                 span_free,
+  input  logic                 fill_held,
 
   output logic                 beat_valid,
   output logic [LANES*8-1:0]   beat_data,
@@ -106,11 +108,20 @@ module unpacker #(
   logic release_crc_only;
   logic release_mark;
 
-  assign release_single = release_gate | (idle_gate & (next_free | (fill_usable & room_fits[0])));
-  assign release_pair = release_gate | (idle_gate & (next_free | (fill_usable & room_fits[4])));
-  assign release_last = release_gate | (idle_gate & (next_free | (fill_entry & last_fits)));
-  assign release_crc_only = release_gate | (idle_gate & (next_free | (fill_entry & room_fits[0])));
-  assign release_mark = release_gate | (idle_gate & (next_free | fill_entry));
+  // A beat alone in the pipeline may also span into a half that is still
+  // being sent (span_free). Beats behind it then wait until that half opens.
+  assign release_single = release_gate | (idle_gate & (span_free | (fill_usable & room_fits[0])));
+  assign release_pair = release_gate | (idle_gate & (span_free | (fill_usable & room_fits[4])));
+  assign release_last = release_gate | (idle_gate & (span_free | (fill_entry & last_fits)));
+  assign release_crc_only = release_gate | (idle_gate & (span_free | (fill_entry & room_fits[0])));
+  assign release_mark = release_gate | (idle_gate & (span_free | fill_entry));
+
+  // A flush leaves only behind the beats ahead of it, so that it sees a span
+  // they made. Bytes that spanned into a half still being sent are closed by
+  // the flush once that half opens.
+  logic flush_ready;
+
+  assign flush_ready = pipe_idle & !fill_held;
 
   // TAKE DECISION
 
@@ -131,8 +142,10 @@ module unpacker #(
         issue_kind = KIND_TRUNCATE;
       end
     end else if (flush_pending && !record_open) begin
-      issue = 1'b1;
-      issue_kind = KIND_FLUSH;
+      if (flush_ready) begin
+        issue = 1'b1;
+        issue_kind = KIND_FLUSH;
+      end
     end else if (stream_enable && !read_clear && head_valid[0]) begin
       if (head_bad) begin
         take = 2'd1;
