@@ -269,8 +269,9 @@ while the pad is released. A low pulse of any width resets its domain in full.
      - ``clk``
      - egress outputs low, then the restart marker (``egress_first`` high, ``egress_valid`` low) on the third
        rising edge of ``clk``
-     - the write channel drops its credit count at the marker, grants nothing for 32 cycles and then grants
-       its buffer again
+     - the write channel drops its credit count at the marker. Its first credit after the marker may be
+       sampled on the 33rd rising edge of ``clk`` after the edge that launches the marker, which is the first
+       edge on which the chip counts credits again
    * - ``ingress_rst_n``
      - ``ingress_clk``
      - ``ingress_credit`` low, words on the first two edges dropped, then 32 credits one a cycle within 40
@@ -284,7 +285,13 @@ while the pad is released. A low pulse of any width resets its domain in full.
 At power-on the three resets can be released in any order, since no credit has been returned yet. The link
 comes up once both the ingress side and the core are out of reset. After a core reset alone, if credits had
 been returned, the ingress link stays down until the host gives an ingress reset, because the host may still
-count those credits. A ring frame answered within 4 ring cycles of a core release may get busy or done.
+count those credits.
+
+A ring frame is answered busy when the core is in reset as its register address (bit 11) arrives, or, for a
+write, also as its last data bit (bit 43) arrives. A frame whose register address arrives within 4 ring cycles
+of a core release may get busy or done. A frame in flight when the core reset is asserted gets busy, or done with
+the read value and the effect of before the reset. A frame answered busy has no effect, and the data of a read
+answered busy is not valid.
 
 Test
 ----
@@ -354,23 +361,25 @@ functional mode. The registers it uses are the following (chip address 4'h5 in t
      - FAIL [9:0], DONE [31]
    * - 0x09
      - IRQ_STATUS
-     - BIST_DONE [2], write 1 to clear
+     - ERROR [1], BIST_DONE [2], write 1 to clear
    * - 0x0A
      - IRQ_MASK
-     - enable of BIST_DONE [2]
+     - enables of ERROR [1] and BIST_DONE [2]
 
 The ring master runs BIST as follows:
 
 #. Make both dataset halves free. Flush an open half (CONTROL = 0x3) and let the write channel take every
    closed dataset until STATUS reads 0 in HALF_A and HALF_B.
 #. Write BIST_CONTROL with the macros to test in MASK and 0 in INJECT (0x0000_03FF for all ten).
-#. Write 0x4 to IRQ_STATUS to clear an old BIST_DONE, and 0x4 to IRQ_MASK if ``ring_irq`` is to signal the end.
+#. Write 0x6 to IRQ_STATUS to clear an old ERROR and BIST_DONE, and 0x6 to IRQ_MASK if ``ring_irq`` is to
+   signal the end. A refused BIST sets only ERROR.BIST_REFUSED and IRQ_STATUS.ERROR, so with BIST_DONE enabled
+   alone ``ring_irq`` would never rise after a refusal.
 #. Write CONTROL = 0x5, which starts BIST and keeps STREAM_ENABLE set. FIFO reads stop at once and the host is
    held off by its credits, so no ingress word is lost.
 #. Wait for ``ring_irq``, or poll STATUS until BIST_BUSY and CONTROL.BIST_START read 0.
 #. Read ERROR. A set BIST_REFUSED means a half was not free and nothing was tested. Clear it with 0x4.
 #. Read BIST_RESULT. DONE must be 1 and FAIL 0. A set FAIL bit names the macro that failed a compare.
-#. Write 0x4 to IRQ_STATUS.
+#. Write 0x6 to IRQ_STATUS.
 
 A bank takes about 20,500 core cycles and a table about 10,300. In the final-netlist simulation of run
 ``closing`` (``scripts/bist_netlist_sim``) all ten macros pass in 184,326 core cycles (1.84 ms at 100 MHz), from

@@ -215,6 +215,12 @@ Records are packed into the data area in arrival order. Each record's bytes
 are followed by its CRC-32C (as iSCSI, CRC32C("123456789") = 0xE3069283), least
 significant byte first, and the next record starts right after the CRC. A
 record or CRC that runs past byte 30719 continues at byte 0 of the next half.
+These bytes can enter the next half as soon as it can take a span, which is
+when it is free, or when it is draining, egress has read its bytes 0 to 8191
+from the buffer and its table has been copied. The half that spans therefore
+closes without waiting for the other half to be sent. Bytes of a record that
+is still open may then wait in the packer for the rest of their buffer word
+until that half opens.
 
 The table has 512 words of 32 bits, and table word i is at byte 30720 + 4i.
 
@@ -227,7 +233,8 @@ The table has 512 words of 32 bits, and table word i is at byte 30720 + 4i.
      - Field
    * - 0, header
      - [31:24]
-     - Dataset number, counting closes since the core reset modulo 256 from 0
+     - Dataset number, 0 for the first dataset after a core reset and one
+       more for each later one, modulo 256
    * -
      - [23:15]
      - Entry count, 0 to 511
@@ -263,8 +270,25 @@ its last CRC byte. A half closes:
   another reason, the flush needs no further close.
 
 A half opens with its first byte or entry, so a filemark after a close goes to
-the next half at offset 0. Half states are free (0), open (1), full (2) and
-draining (3).
+the next half at offset 0. STATUS gives each half's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Holds
+   * - Free (0)
+     - From a core reset, and from the end of draining, until the half opens.
+   * - Open (1)
+     - From its first byte or entry until it closes.
+   * - Full (2)
+     - From its close until egress starts on it, which is when the other
+       half's last word has been sent, or at once when egress is idle.
+   * - Draining (3)
+     - From then until its own last word has been sent, whether or not a
+       credit is held. The half then becomes free, or open when bytes of a
+       span were already written to it.
 
 Egress
 ------
@@ -285,11 +309,13 @@ they closed.
 
 After a core reset the chip sends the restart marker, ``egress_first`` high
 with ``egress_valid`` low and ``egress_data`` zero for one cycle. The write
-channel then drops its count and grants nothing for 32 cycles. The chip
-starts from zero credits and ignores ``egress_credit`` while in reset, on the
-edge that launches the marker and on the 32 edges after it. Without that quiet time, credits still in
-flight when the marker was sent would be counted twice and overflow the write
-channel.
+channel then drops its count. The chip starts from zero credits and ignores
+``egress_credit`` while in reset, on the edge that launches the marker and on
+the 32 edges after it. The write channel's first credit after the marker may
+therefore be sampled on the 33rd rising edge after the edge that launches the
+marker, which is the first edge on which the chip counts credits again.
+Without that quiet time, credits still in flight when the marker was sent
+would be counted twice and overflow the write channel.
 
 Packer timing
 -------------
@@ -300,11 +326,12 @@ RTL assertions.
 * Six-cycle CRC rule. A record's last CRC byte is written by an SRAM write
   edge at most six edges after its E0.
 * Release rule. The two words that end a record leave the FIFO only if the
-  next half is free, or if the rest of the record and its CRC fit in the open
-  half's data area, its table has room for the entry counting entries in
-  flight, and no close is pending ahead of the record from a flush or a full
-  table. Otherwise they wait in the FIFO. A filemark or access point needs
-  table room or a free next half in the same way.
+  next half can take a span (see Datasets), or if the rest of the record and
+  its CRC fit in the open half's data area, its table has room for the entry
+  counting entries in flight, and no close is pending ahead of the record from
+  a flush or a full table. Otherwise they wait in the FIFO. A filemark or
+  access point needs table room or a next half that can take a span in the
+  same way.
 * Each bank port takes at most one write a cycle.
 * Each FIFO Gray pointer moves at most one step a cycle.
 * An SRAM is enabled only on a cycle that reads or writes it.
@@ -344,6 +371,14 @@ frames pass unchanged. A read samples the register after the address has been
 received, and a write takes effect after its last data bit. A read of an
 address with no register returns data 0 and status error. A write to a
 read-only register is ignored and answered done.
+
+A frame is answered busy when the core is in reset as its register address
+(bit 11) arrives, or, for a write, also as its last data bit (bit 43) arrives.
+A frame whose register address arrives within 4 ring cycles of a core release
+may get busy or done. A frame in flight when the core reset is asserted gets
+busy, or done with the read value and the effect of before the reset. A frame
+answered busy has no effect, and the data of a read answered busy is not
+valid.
 
 ``ring_irq`` is high while any bit of IRQ_STATUS & IRQ_MASK is set. It follows
 a change within 4 ring cycles.
@@ -453,7 +488,8 @@ The counters are 32 bits and wrap.
      - [7]
      - 1
      - No word that left the FIFO is still on its way to a bank or table,
-       and no table copy is running
+       and no table copy is running. Bytes of an open record that wait for
+       the rest of their buffer word do not count.
    * - ERROR.PROTOCOL
      - [0]
      - 0
@@ -494,7 +530,7 @@ The counters are 32 bits and wrap.
    * - IRQ_STATUS.ERROR
      - [1]
      - 0
-     - Sets when hardware sets any ERROR bit
+     - Sets on every error event, also when its ERROR bit is already set
    * - IRQ_STATUS.BIST_DONE
      - [2]
      - 0
@@ -563,12 +599,14 @@ domain in full, even one that no clock edge sees.
        stays down until the next ingress reset, because the host may still
        hold credits.
      - Egress outputs are low. The restart marker is launched on the third
-       rising edge of ``clk`` after the pad rises. A ring frame answered
-       within 4 ring cycles of the release may get busy or done.
+       rising edge of ``clk`` after the pad rises. Ring frames get busy or
+       done as Ring describes.
    * - ``ring_rst_n``
      - The ring port resets and a frame in flight is lost. Registers keep
        their values. A request already passed to the core completes there and
-       its answer is dropped.
+       its answer is dropped. A read is passed to the core on the ring edge
+       after the one that samples its bit 11, and a write on the edge after
+       the one that samples its bit 43.
      - ``ring_out`` and ``ring_irq`` are low. ``ring_out`` again carries
        ``ring_in`` delayed by 8 cycles, but no frame is decoded until the
        port has seen ``ring_in`` low for 48 consecutive ring cycles, counted
@@ -604,7 +642,7 @@ Meeting requests
    * - Flush and a full data area or table at the same boundary
      - One close. The flush is done.
    * - Flush written in the cycle a previous flush completes
-     - The new flush is kept and applies to the next boundary.
+     - The new flush is kept and then acts as a flush written at that moment.
    * - Flush while STREAM_ENABLE is 0 and a record is open
      - The flush waits for the record end, which leaves once the stream is
        enabled again.
@@ -621,15 +659,19 @@ Meeting requests
      - The flush is taken first. BIST is refused if the flushed half is not
        free after the drain.
    * - Flush during BIST
-     - Both halves are free and no record is open, so the flush is dropped.
+     - Both halves are free and no record is open, so the flush is dropped
+       when BIST ends. FLUSH reads 1 until then.
    * - Egress credit in the cycle a word goes out
      - The credit adds and the word subtracts, so the count is unchanged.
    * - Ingress word in the cycle a credit is returned
      - They are independent. The word uses a credit the host already held,
        and the host can use the new one from its next cycle.
    * - Truncated record that needs the next half for its CRC
-     - The truncation waits for that half to be free. The six-cycle CRC rule
-       applies only to records ended by a record end word.
+     - The truncation waits until that half can take a span. The six-cycle
+       CRC rule applies only to records ended by a record end word.
+   * - Flush after a span into a half that is still draining
+     - The flush waits until that half has been sent and opens, and then
+       closes it.
    * - Ring write to CONTROL and the hardware clearing FLUSH or BIST_START
      - The hardware clear applies to the earlier request and a new 1 starts a
        new one.

@@ -102,13 +102,19 @@ The tail of a record is at most 4 bytes and its CRC 4 more, so they touch at mos
 ends a record is written at once with byte masks. When the next record's bytes reach that word while it waits,
 they merge into the same write with the masks ORed, so each bank port takes one write a cycle. The words that
 end a record leave the FIFO only when the rest of the record and its CRC fit in the open half, with room in its
-table and no flush accepted, or when the next half is free. A CRC is therefore never held behind a busy half.
+table and no flush accepted, or when the next half can take a span. A CRC is therefore never held behind a busy
+half.
 
 **Buffer.** Half A is banks 0 to 3 and half B is banks 4 to 7. A half is 4096 words of 64 bits in bank order.
 Bytes 0 to 30719 of a half are the data area and bytes 30720 to 32767 the table region in the top 256 words of
 bank 3 or bank 7. A half closes when its data area is full, when its table is full, or on a flush at the next
-record boundary. The halves are used in turn. If the next half is not free at a close, the packer holds the beat
-and the FIFO backs up.
+record boundary. The halves are used in turn. A span writes at most word 0 of the next half and its first table
+entry, so it may enter the next half while egress still sends it, once egress has issued every read of that
+half's first bank and its table copy has ended. That half then opens, rather than becoming free, when its last
+word has been sent. A half therefore closes as soon as its data area is full, and the next dataset is ready
+before egress reaches the end of the current one. Beats that follow a span wait until the half they go to has
+been sent, and the FIFO backs up meanwhile. Without this, a half whose last bytes belong to a word that spans
+would close only after the other half had been sent, and egress would idle 14 cycles at that boundary.
 
 **Table.** Each half has its own 512x32 table macro: a header and up to 511 entries. At a close
 ``table_stage`` copies the header and the used entries into the table region, one 64-bit bank write every two
@@ -124,7 +130,11 @@ Throughput
 ----------
 
 With 64-byte records a record takes 68 bytes of the buffer with its CRC, 17 ingress words and 9 packer cycles
-(seven beats of two words, the second-last word alone, and the last word with its record end).
+(seven beats of two words, the second-last word alone, and the last word with its record end). Other lengths
+differ only in that a word can span the end of a data area, which the early span above keeps off the egress
+path. A 65-byte record takes 69 bytes and 18 ingress words, so ingress fills a half in 8014 cycles, which is the
+closest to egress's 8192 of any length from 64 bytes up. The next half still closes about 180 cycles before
+egress needs it.
 
 - A half holds 30720 / 68 = 451 records and 52 bytes of the next, which takes 451.8 x 17 = 7680 ingress cycles.
 - Egress sends a half in 8192 cycles at one 32-bit word a cycle, which is the write channel's 400 MB/s.
@@ -132,6 +142,9 @@ With 64-byte records a record takes 68 bytes of the buffer with its CRC, 17 ingr
   and the next half closes about 500 cycles before egress needs it.
 - The packer takes 8 bytes a cycle (800 MB/s with 8 lanes), twice the pad rate, so it clears the FIFO backlog
   that builds while both halves are busy.
+- With 4 lanes the packer takes 4 bytes a cycle, and a 64-byte record needs 16 packer cycles against 17 ingress
+  words. The backlog then clears slowly, and the rate rests on ingress filling a half in at most 8014 of the
+  8192 cycles.
 
 FIFO depth: the credit round trip is about 16 cycles (output pad 3 ns, host turnaround, capture, two
 synchronizer stages each way), so 32 words give the host a full pipe with margin.
@@ -345,8 +358,10 @@ Power
 -----
 
 The core ring is on TopMetal1 and TopMetal2, fed by the four VDD and four VSS pads. Straps on TopMetal1 and
-TopMetal2 cross the core, Metal5 straps cross each macro's Metal4 supply pins and the logic areas, and Metal1
-carries the rows. Signals use Metal1 to Metal5.
+TopMetal2 cross the core, and Metal1 carries the rows. Metal5 straps lie over the macros only, where they cross
+each macro's Metal4 supply pins and join the TopMetal1 straps. The logic is fed from its Metal1 rails straight
+to the TopMetal1 straps, because Metal5 straps over the logic would run along the rails, join nothing below and
+block the via stacks from the rails to TopMetal1. Signals use Metal1 to Metal5.
 
 The static drop must stay within 2% per rail at 1.25 times full-load power, which is 1.6% (19.2 mV at 1.2 V)
 at full-load power with the pads as sources.
