@@ -10,6 +10,15 @@ run ``rebuild`` (release 1.0, ``make signoff`` from an empty folder and ``signof
 18b0583, on databases equal to those of run ``closing``), which passed the bench, coverage and mutant checks. Results on the layout come from the same run's timing, crossings
 and gate-level checks and from the project's own netlist scripts.
 
+R18 to R20 are from a review of the release 1.2 change, in which a span may
+enter a half that egress is still sending, the egress credit count holds at
+255, and ring requests keep their answer and their effect across a core
+reset. That review worked bank port use, the merge window, the six-cycle CRC
+rule, table entries against the copy, half states, flushes, filemarks, BIST
+starts and truncations near the end of a data area, clock gating, and the
+rate at record lengths of 64 bytes and more with LANES 8 and 4, and found no
+fault in the RTL. Its three findings are in the testbench and the documents.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 12 28 6 24 18 8
@@ -191,3 +200,37 @@ and gate-level checks and from the project's own netlist scripts.
        that both halves are free.
      - bist run, BIST started while the host keeps sending
      - pass on RTL
+   * - R18
+     - The bench's reference cannot settle a truncated record whose entry
+       lies in the next half
+     - Half B is 10 bytes short of full while half A drains. Three words of
+       a record leave, 10 bytes go to B and 2 to A, and an ingress reset then
+       truncates the record. The chip closes B full and logs the truncated
+       entry at offset 6 of A, as specified. The reference settles a
+       truncation only from the entries of the dataset being built, so it
+       expects B to end at byte 30710 and reports mismatches.
+     - low
+     - None in release 1.2. The case is listed open, and the bench has no run
+       that reaches it.
+     - none
+     - open
+   * - R19
+     - Throughput derived for LANES 8 only
+     - With LANES 4 a 64-byte record takes 16 packer cycles, not 9, and a
+       32-word backlog clears in about 512 cycles rather than 16.
+     - low
+     - The plan gives the LANES 4 figures and rests the rate on ingress
+       filling a half in at most 8014 of 8192 cycles.
+     - rates and workload measurements with LANES 4, outside the bench
+     - 400.00 MB/s at 64, 65 and random lengths
+   * - R20
+     - PIPELINE_EMPTY set while span bytes wait in the merge window
+     - A data beat spans 2 bytes into a draining half. STATUS reads
+       PIPELINE_EMPTY 1 while the bytes wait in the rotator until that half
+       opens, up to about 6000 cycles.
+     - low
+     - The specification says that bytes of an open record waiting for the
+       rest of their word do not count. Counting them would hold a BIST start
+       whenever a record pauses mid-word.
+     - specification text
+     - no RTL change
