@@ -42,3 +42,6 @@ window_trial,c7976a2,sign-off timing and crossings (signoff run --only),-0.052,,
 finishing_trial,230a859,sign-off timing and crossings (signoff run --only),0.549,,0.078,,,494830,release_1_1.rst
 rebuild_1_1,230a859,sign-off (make signoff from an empty folder),0.549,,0.078,0,0,494830,release_1_1.rst
 release_1_1,393cc9b,release,0.549,,0.078,0,0,494830,release_1_1.rst
+trial_1_2,bed4a51,sign-off timing and crossings (signoff run --only),0.291,,0.085,0,0,496801,release_1_2.rst
+rebuild_1_2,55dd762,sign-off (make signoff from an empty folder),0.291,,0.085,0,0,496801,release_1_2.rst
+release_1_2,72e674e,release,0.291,,0.085,0,0,496801,release_1_2.rst

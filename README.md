@@ -9,109 +9,102 @@ has 94 pads and ten SRAM macros on a die of 2994.72 um square.
 
 ![Final layout](doc/images/genet_fmt_routed.png)
 
-*Final layout of release 1.1 (run `rebuild_1_1`): pad ring with bond pads, the ten SRAM macros (blue), the cell
+*Final layout of release 1.2 (run `rebuild_1_2`): pad ring with bond pads, the ten SRAM macros (blue), the cell
 rows shaded by logic density, and the clock nets on Metal4 and Metal5 (red). Drawn by `scripts/chip_image.py`
 from the final DEF.*
 
 ## Status
 
-Genet-FMT is **signed off** as release 1.1 at commit 393cc9b. Release 1.0 (commit 18b0583) stays signed off as
-it was. The commits after 393cc9b change only documents, the layout picture, the generated pinout table with
-the header text of its generator, and the run table.
+Genet-FMT is **signed off** as release 1.2 at commit 72e674e. Releases 1.0 (commit 18b0583) and 1.1 (commit
+393cc9b) stay signed off as they were. Release 1.2 mends five faults of release 1.1 in the RTL, with a test for
+each in the bench, and lays the chip out again with the flow, constraints, outline and targets of release 1.1:
 
-Release 1.1 has the RTL, testbench, outline, constraints and targets of release 1.0. What changed is the back end:
+- the credit sampled on the 33rd edge after the restart marker is counted, as specified;
+- the egress credit count holds at 255 instead of wrapping;
+- a span may enter a half that egress is still sending, so egress sends one word a cycle across dataset
+  boundaries at every record length, not only at multiples of 4;
+- a ring read in flight at a core reset is answered busy or with its value, never with 0;
+- a ring write still pending at a core reset has no effect after it.
 
-- clock gates copied where their registers lie far apart, with a trunk chain to each root gate;
-- smaller tree buffers and fewer balancing stages;
-- scan chains stitched again in clock order after the tree;
-- tie cells shared among nearby loads;
-- an SRAM lead of 1.1 ns;
-- an ECO with a finishing pass;
-- a faster metal fill.
+Run record *Release 1.2* gives each fault's cause, mend and test, and the runs.
 
-Run record *Release 1.1* gives both releases side by side, with the run behind each figure.
-
-The release 1.1 figures come from run `rebuild_1_1`, a clean clone with `build/` linked to an empty folder.
-`make views THREADS=8` built every stage and the views at commits 2937eb1 and dea3f94; the second differs only in
-`flow/eco.tcl` and was checked out before the ECO began. `make signoff THREADS=8` then ran at commit 230a859,
-which adds the views it built, on the same build. It ended
+The figures of release 1.2 come from run `rebuild_1_2`, a clean clone with `build/` linked to an empty folder,
+in which `make signoff THREADS=8` ran at commit 55dd762 and built every stage, the views and the sign-off run.
+The views it compared were committed from an earlier build of the same commit's flow and RTL in the project's
+checkout (run `trial_1_2`), whose databases equal those of `rebuild_1_2` by SHA-256 from placement to the final
+DEF. It ended
 
     SIGNOFF PASS genet_fmt: 30 passed; not applicable: frozen, levels, faults, record
 
-with `lock` compared (limits and testbench) and every own check passing beside it. `make release THREADS=8` ran
-`signoff run --release` on the same build at commit 393cc9b, which adds the record of `make signoff`, with nothing in `signoff/pending`, from 02:37 to
-02:59 on 2026-12-23 (the DRC check, the kit's main deck and density, 1,359 s):
+with `lock` compared and every own check passing beside it. `make release THREADS=8` then ran `signoff run --release` on the same build
+at commit 72e674e, which adds the record of `make signoff`, with nothing in `signoff/pending`, from 14:30 to
+14:51 on 2026-12-23 (the DRC check, the kit's main deck and density, 1,292 s):
 
     SIGNOFF PASS genet_fmt: 31 passed; not applicable: frozen, levels, faults
 
-Every database of `rebuild_1_1` from placement to the final stage equals by SHA-256 that of an earlier build
-of the same flow in the project's checkout (run `finishing_trial`).
+The commits after 72e674e change only documents and the run table.
 
-Rebuilding release 1.0: `git checkout 18b0583`, link `build/` to an empty folder, and run `make signoff
-THREADS=8` (5.1 h on the machine of run `rebuild`), then `make release THREADS=8`. Run record *Release 1.0*
-gives what that run wrote and its SHA-256 sums.
+An earlier release is rebuilt by checking out its commit, linking `build/` to an empty folder, and running
+`make signoff THREADS=8` and then `make release THREADS=8` (run records *Release 1.0* and *Release 1.1*).
 
-The own power figures of release 1.0 as released carried no wire parasitics (run record *Power and area
-recovery after release 1.0*). Since then, `scripts/power_figures` and `scripts/ir_budget` read the final
-SPEF. Measured that way, release 1.0 draws 29.243 mW of standard-cell power at full load. The table gives
-release 1.1 measured with the SPEF, and release 1.0 both ways.
-
-- **RTL freeze**: the RTL was frozen at commit 16add48 (run record *RTL freeze and outline*), with one
-  report-driven change before release 1.0 (commit e3d53ab). Release 1.1 changes no RTL, and `tb/` equals the
-  locked testbench.
+- **RTL**: frozen at commit 16add48 for releases 1.0 and 1.1 (run record *RTL freeze and outline*); release
+  1.2 changes `egress_port`, `packer_control`, `unpacker`, `registers` and `genet_core` (commit bed4a51).
 - **Outline**: a core of 2284.32 x 2283.12 um and a die of 2994.72 um square, as in release 1.0.
-- Timing is sign-off's, per mode and corner, with extracted parasitics and 5% derates.
+- Timing is sign-off's, per mode and corner, with extracted parasitics and 5% derates. Power is measured with
+  the final SPEF for both releases.
 
-| target | specification | release 1.1 (run `rebuild_1_1`) | release 1.0 (run `rebuild`) | source |
+| target | specification | release 1.2 (run `rebuild_1_2`) | release 1.1 (run `rebuild_1_1`) | source |
 |---|---|---|---|---|
-| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.549 ns (`ingress_credit` output, func and bist, slow), +5.964 ns in shift; hold met, worst +0.078 ns (`ingress_data[0]` to `capture_data[0]_reg`, fast, every mode); removal +0.212 ns (fast), recovery +2.890 ns (slow) | setup +0.290 ns, hold +0.071 ns | `signoff run`, slack |
-| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | all egress outputs meet setup (worst +0.980 ns, `egress_data[28]`, slow) and hold (worst +0.101 ns, `egress_valid`, fast); scan outputs in shift hold +0.101 ns; `ingress_credit` setup +0.549 ns | egress setup +0.926 ns, hold +0.132 ns; `ingress_credit` +0.434 ns | slack, output_setup, output_hold |
-| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.235 ns on clk (`pad_data[4]_reg`, slow), 0.191 ns on ingress_clk, 0.105 ns on ring_clk; 1.356 ns on clk in shift (limit 1.5); clock pin slew 53.4 ps; mean arrival 3.468 ns on clk, 2.423 on ingress_clk, 2.128 on ring_clk (slow); `clock_skew_ns` 2.093 ns | port skew 0.456 ns (clk, slow); clk mean 4.311 ns; `clock_skew_ns` 2.549 ns | clocks |
-| egress and packer rates | 400 MB/s; LANES x 100 MHz | 400.00 MB/s; 800 MB/s | the same | bench |
-| size | about 29,000 instances | 23,824 standard cells without fill (4,447 flops, 469 delay cells, 574 diodes, 1,020 tie cells), 10 macros, 94 pads; 494,830 um2 | 29,630 cells (2,135 delay cells, 4,341 ties); 586,470 um2 | final database, size |
-| hold delay cells | at most 1,000, at most 100 on shift links | 475 hold cells: 72 on shift links, 120 on scan input pads, 104 on SRAM inputs, 37 on ingress inputs, 26 on crossings, 116 other | 2,142: 1,262 on shift links | `make hold-cells` |
-| core utilization | 52% at the outline | 53% routed | 55% routed | final database |
-| full-load power | at least 5% below release 1.0 | 25.322 mW standard-cell power, 13.4% below release 1.0's 29.243 mW with SPEF | 29.243 mW with SPEF (22.221 mW as released, without wires) | `scripts/power_figures` |
-| idle power | at most 15% of full load | 14.4% (3.647 of 25.322 mW) | 11.6% with SPEF (11.9% as released) | `scripts/power_figures` |
-| quarter-load power | at most 40% of full load | 37.0% (11.797 of 31.883 mW core power) | 36.9% with SPEF | as above |
-| BIST power | no more than full load | 75.6% (24.118 mW) | 72.3% with SPEF | as above |
-| flops behind a clock gate | at least 95% | 97.1% (4,317 of 4,447, 143 gates) | 97.1% (138 gates) | `scripts/gating_check` |
+| clock | 100 MHz (ring 25 MHz), func, shift and bist, slow and fast corners | setup met, worst +0.291 ns (`ingress_credit` output, func and bist, slow), +6.000 ns in shift; hold met, worst +0.085 ns (`g_bank[1].data_q[61]_reg` to the bank 1 macro, fast, every mode) | setup +0.549 ns, hold +0.078 ns | `signoff run`, slack |
+| port budgets | 4.5 ns in, 5.0 ns out, from the clock pin; 16 ns on the ring | met in every mode and corner | met | slack |
+| clock tree | port registers within 0.5 ns of the mean, clock pin slew at most 150 ps (typical) | port skew 0.218 ns on clk (`credit_taken_reg`, slow), 0.101 ns on ingress_clk, 0.118 ns on ring_clk; 0.244 ns on clk in shift (limit 1.5); clock pin slew 50.4 ps; mean arrival 3.505 ns on clk, 2.628 on ingress_clk, 2.053 on ring_clk (slow); `clock_skew_ns` 2.221 ns | port skew 0.235 ns; 1.356 ns in shift; clk mean 3.468 ns; `clock_skew_ns` 2.093 ns | clocks |
+| egress rate | 400 MB/s with records of 64 bytes or more | 400.00 MB/s, the lowest of 64-byte records (`workload`), 65-byte and random 64 to 2000-byte records (`rates`), with no idle cycle between datasets | 400.00 MB/s at 64 bytes; 399.54 and 399.77 MB/s at 65 and random lengths, measured on its RTL after release | bench |
+| packer rate | LANES x 100 MHz | 800 MB/s | the same | bench |
+| size | about 29,000 instances | 23,930 standard cells without fill (4,451 flops, 482 delay cells, 600 diodes, 1,017 tie cells), 10 macros, 94 pads; 496,801 um2 | 23,824 cells; 494,830 um2 | final database, size |
+| hold delay cells | at most 1,000, at most 100 on shift links | 488 hold cells: 81 on shift links, 112 on scan input pads, 151 on SRAM inputs, 55 on ingress inputs, 24 on crossings, 65 other | 475: 72 on shift links | `make hold-cells` |
+| core utilization | 52% at the outline | 53% routed | 53% | final database |
+| full-load power | at least 5% below release 1.0 (29.243 mW with SPEF) | 25.257 mW standard-cell power, 13.6% below | 25.322 mW | `scripts/power_figures` |
+| idle power | at most 15% of full load | 13.9% (3.515 of 25.257 mW) | 14.4% | `scripts/power_figures` |
+| quarter-load power | at most 40% of full load | 36.5% (11.610 of 31.818 mW core power) | 37.0% | as above |
+| BIST power | no more than full load | 75.6% (24.052 mW) | 75.6% | as above |
+| flops behind a clock gate | at least 95% | 97.1% (4,321 of 4,451, 140 gates) | 97.1% | `scripts/gating_check` |
 | SRAM enables | only on accessed cycles | no enabled cycle without an access on any of the ten macros | the same | `scripts/gating_check` |
-| scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 22 of clk (141 to 142 flops), 8 of ingress_clk (147 to 148), 2 of ring_clk (77), in clock order after the tree, with no lockup latch | 32 of 32 | `scripts/scan_shift_sim`, final netlist |
+| scan | 32 chains, each shifts | 32 chains shift in and out in shift mode: 22 of clk (141 to 142 flops), 8 of ingress_clk (147 to 148), 2 of ring_clk (77) | the same | `scripts/scan_shift_sim`, final netlist |
 | BIST | all ten macros pass in a final-netlist simulation | all ten pass in 184,326 core cycles; a fail injected on mask bits 5 and 8 is reported | the same | `scripts/bist_netlist_sim`, final netlist |
-| static IR drop | at most 1.6% per rail | sign-off 0.140% on VDD (1.68 mV) and 0.136% on VSS (1.63 mV), fed at the supply pads; own estimate 0.34% on VDD (4.11 mV) and 0.38% on VSS (4.57 mV) at 31.90 mW with the final SPEF | sign-off 0.161% and 0.164% | `signoff run`, ir; `scripts/ir_budget` |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.4% and 98.3%; 27 of 30 and 16 of 20 (the locked bench, RTL unchanged) | the same | coverage, mutants |
-| DRC | clean | no marker in any deck: the kit's 863 rules and density (`make signoff`, 2,410 s); the main deck and density again in the release run, no marker (1,359 s) | no marker | drc |
-| LVS | clean | 25 of 25 items; 199,083 instances, 23,956 nets and 86 ports compared | 25 of 25 | lvs |
+| static IR drop | at most 1.6% per rail | sign-off 0.144% on VDD (1.73 mV) and 0.129% on VSS (1.54 mV), fed at the supply pads; own estimate 0.31% on VDD (3.77 mV) and 0.57% on VSS (6.81 mV) at 31.80 mW | sign-off 0.140% and 0.136% | `signoff run`, ir; `scripts/ir_budget` |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.4% and 98.3%; 26 of 30 and 17 of 20 | 99.4% and 98.3%; 27 of 30 and 16 of 20 | coverage, mutants |
+| DRC | clean | no marker: the kit's 863 rules and density (2,378 s) | no marker | drc |
+| LVS | clean | 25 of 25 items; 199,183 instances, 24,036 nets and 86 ports compared | 25 of 25 | lvs |
 | antenna, electrical | clean; Liberty's slew, capacitance and fanout | no net over the rule; every pin within its limits at every corner | the same | antenna, electrical |
 | hand-off views | equal to the built ones | 7 of 7 equal | 7 of 7 | rebuilt |
-| metal fill | the same fill, faster | 49 s against 16 min 6 s, with the same geometry on every layer by XOR | 38 min on the machine of release 1.0 | run record *Release 1.1*, section *Metal fill* |
 
 Closed:
 
 - Specification (*Genet-FMT plan*, *Genet-FMT interface*, *Genet-FMT integration notes*), the *Design review*
-  table, the Python reference model and its hand-worked cases.
-- RTL of every unit, frozen. The locked self-checking testbench (11 runs), with coverage and mutants at their
-  bars.
+  table with the review of the release 1.2 change, the Python reference model and its hand-worked cases.
+- RTL of every unit, with the five faults above mended. The self-checking testbench (12 runs), with a test
+  for each fault, the rate run at unaligned lengths, and coverage and mutants at their bars.
 - Constraints for `func`, `shift` and `bist` with port budgets from the clock pins, and the flow SDC.
-- The full flow to GDS and hand-off views, with the back end of release 1.1 above.
-- Release 1.0 and release 1.1, each with a full `make signoff` from an empty folder and a release run.
+- The full flow to GDS and hand-off views.
+- Releases 1.0, 1.1 and 1.2, each with a full `make signoff` from an empty folder and a release run.
 - The project's own checks on the final netlist and database: scan shift of all 32 chains, four-state
   simulation, BIST on all ten macros with an injected fail and the self-test, power by state, gating and SRAM
   enables, and the static drop per rail.
 
 Open:
 
-- **Idle margin**: idle power is 14.4% of full load, 0.15 mW inside the 15% limit. The trunk chains and the
-  shared delay ahead of the early root gates toggle in idle too (run record *Release 1.1*, section *Power by
-  class*).
-- **Shift-mode port skew**: 1.356 ns at `stage_valid[3]_reg`, on the egress branch that leads the forwarded
-  clock, 0.144 ns inside that mode's 1.5 ns limit.
-- **Clock spread**: the clk registers spread over 1.87 ns at sign-off (slow), from the egress lead branch to the
-  ungated branch.
+- **Bench reference**: the bench's reference cannot settle a truncated record whose entry lies in the next half
+  (*Design review*, R18). The chip's output in that case was checked once in a probe simulation outside the bench, and no bench run
+  reaches it.
+- **LANES 4**: the rate and the whole bench were run with LANES 4 by hand, outside the bench and sign-off.
+- **Mutant survivors**: 0, 2, 26 and 29 of the draw over all modules and 95, 102 and 105 of the control draw
+  stand, at the bar of 26 of 30. Survivors 0, 26 and 29 change clock-gate enables only, and 2 a register that
+  the priming after a core reset overwrites; no test was written for them.
+- **Clock spread**: `clock_skew_ns` is 2.221 ns at sign-off (slow), against 2.093 ns in release 1.1. Its ends
+  were not read for release 1.2.
 - **Not analysed or not made**: capture-mode timing and test patterns, power in scan shift, the IOVDD and
   IOVSS currents and simultaneous switching of the outputs (*Genet-FMT integration notes*, section *Limits
-  and open items*); mutant survivors 1, 28, 31, 95, 102, 105 and 111 stand at the bar.
+  and open items*).
 
 ## Layout of the repository
 
@@ -125,7 +118,7 @@ Open:
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `scripts/` | the floorplan and scan check, netlist simulations, power, gating and drop scripts, the hold cell report, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `views/` | the committed hand-off views of release 1.1 (run `rebuild_1_1`): LEF, Liberty by corner, SDC by mode, written by `make views` |
+| `views/` | the committed hand-off views of release 1.2 (run `trial_1_2`, equal to `rebuild_1_2`): LEF, Liberty by corner, SDC by mode, written by `make views` |
 | `doc/` | plan, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 
@@ -154,7 +147,7 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator 5, Icarus Verilog,
 | `make pinout RUN="..."` | writes `doc/pinout.rst` from the final database and the pad list, and fails where they disagree |
 | `make netlist-sims` | scan shift, four-state and all-macro BIST simulations of the final netlist |
 | `make power-figures gating-check ir-budget` | idle, quarter and BIST power against full load, gating share, SRAM enables, drop |
-| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; about 1 h 45 min at 8 threads from an empty folder on this machine (run `rebuild_1_1`, counting only the build and sign-off; 5.1 h for release 1.0's run `rebuild` on a slower one) |
+| `make signoff` | every stage to GDS and the views, then `signoff run --record` (every check, all modes and corners) and the project's own checks; about 1 h 45 min at 8 threads from an empty folder (runs `rebuild_1_1` and `rebuild_1_2`) |
 | `make release` | `signoff run --release` on a build that `make signoff` brought up to date, once its record is committed and nothing is pending; 22 min at 8 threads (release 1.1) |
 
 The test command, which CI runs, is:
