@@ -287,11 +287,9 @@ comes up once both the ingress side and the core are out of reset. After a core 
 been returned, the ingress link stays down until the host gives an ingress reset, because the host may still
 count those credits.
 
-A ring frame is answered busy when the core is in reset as its register address (bit 11) arrives, or, for a
-write, also as its last data bit (bit 43) arrives. A frame whose register address arrives within 4 ring cycles
-of a core release may get busy or done. A frame in flight when the core reset is asserted gets busy, or done with
-the read value and the effect of before the reset. A frame answered busy has no effect, and the data of a read
-answered busy is not valid.
+Whether a ring frame near a core reset is answered busy or done, and what effect it has, is stated in
+*Genet-FMT interface*, Ring. What a ring reset does to a request already passed to the core is stated in the
+``ring_rst_n`` row of its Resets table.
 
 Test
 ----

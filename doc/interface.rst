@@ -372,13 +372,14 @@ received, and a write takes effect after its last data bit. A read of an
 address with no register returns data 0 and status error. A write to a
 read-only register is ignored and answered done.
 
-A frame is answered busy when the core is in reset as its register address
-(bit 11) arrives, or, for a write, also as its last data bit (bit 43) arrives.
-A frame whose register address arrives within 4 ring cycles of a core release
-may get busy or done. A frame in flight when the core reset is asserted gets
-busy, or done with the read value and the effect of before the reset. A frame
-answered busy has no effect, and the data of a read answered busy is not
-valid.
+A frame is judged as its register address (bit 11) arrives and, for a write,
+again as its last data bit (bit 43) arrives. It is answered busy if the core
+is in reset then and was one ring cycle before. It may get busy or done if the
+core reset was asserted within that ring cycle or released within the 4 ring
+cycles before. Otherwise it goes on. A core reset asserted after a frame's
+last judgement gives busy, or done with the read value and the effect of
+before the reset. A frame answered busy has no effect, and the data of a read
+answered busy is not valid.
 
 ``ring_irq`` is high while any bit of IRQ_STATUS & IRQ_MASK is set. It follows
 a change within 4 ring cycles.
@@ -606,7 +607,8 @@ domain in full, even one that no clock edge sees.
        their values. A request already passed to the core completes there and
        its answer is dropped. A read is passed to the core on the ring edge
        after the one that samples its bit 11, and a write on the edge after
-       the one that samples its bit 43.
+       the one that samples its bit 43. A ring reset asserted within one
+       ``clk`` cycle after that edge may or may not stop the request.
      - ``ring_out`` and ``ring_irq`` are low. ``ring_out`` again carries
        ``ring_in`` delayed by 8 cycles, but no frame is decoded until the
        port has seen ``ring_in`` low for 48 consecutive ring cycles, counted
