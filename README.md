@@ -100,6 +100,9 @@ Open:
 - **Mutant survivors**: 0, 2, 26 and 29 of the draw over all modules and 95, 102 and 105 of the control draw
   stand, at the bar of 26 of 30. Survivors 0, 26 and 29 change clock-gate enables only, and 2 a register that
   the priming after a core reset overwrites; no test was written for them.
+- **Ring port comment**: the comment above `request_address` in `ring_port` says a request pending at a ring
+  reset still completes in the core. A ring reset within one `clk` cycle after the request is raised may stop
+  it, as *Genet-FMT interface* states in its Resets table. The comment waits for the next RTL change.
 - **Clock spread**: `clock_skew_ns` is 2.221 ns at sign-off (slow), against 2.093 ns in release 1.1. Its ends
   were not read for release 1.2.
 - **Not analysed or not made**: capture-mode timing and test patterns, power in scan shift, the IOVDD and
