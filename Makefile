@@ -28,8 +28,8 @@ STAMP_power_grid := $(PNR)/1_floorplan.odb flow/common.tcl flow/power_grid.tcl
 STAMP_place := $(PNR)/2_power_grid.odb flow/common.tcl flow/place.tcl flow/tie_share.tcl $(SDC_ALL)
 SET_place := THREADS=$(THREADS)
 STAMP_cts := $(PNR)/3_place.odb flow/common.tcl flow/cts.tcl flow/scan_order.tcl $(SDC_ALL)
-STAMP_route := $(PNR)/4_cts.odb flow/common.tcl flow/route.tcl $(SDC_ALL)
-STAMP_eco := $(PNR)/5_route.odb flow/common.tcl flow/eco.tcl flow/scan_timing.tcl $(SDC_ALL)
+STAMP_route := $(PNR)/4_cts.odb flow/common.tcl flow/route.tcl flow/macro_diodes.tcl $(SDC_ALL)
+STAMP_eco := $(PNR)/5_route.odb flow/common.tcl flow/eco.tcl flow/macro_diodes.tcl flow/scan_timing.tcl $(SDC_ALL)
 STAMP_finish := $(PNR)/5_eco.odb flow/common.tcl flow/finish.tcl $(SDC_ALL)
 STAMP_gds := $(PNR)/6_final.def scripts/stream_gds.py scripts/fill_gds.py flow/bondpad_70x70.lef
 
@@ -141,7 +141,7 @@ ci: test-model test check-floorplan early
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --record -j $(THREADS) --out $(BUILD)/signoff/full & sign_off=$$!; \
-	for check in netlist-sims power-figures gating-check ir-budget; do \
+	for check in netlist-sims power-figures gating-check ir-budget antenna-strict wide-metal-space; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	wait $$sign_off || status=1; \
@@ -196,6 +196,30 @@ netlist-self-tests:
 	scripts/scan_shift_sim $(NETLIST) --self-test
 	scripts/xcheck_sim $(NETLIST) --self-test
 	scripts/bist_netlist_sim $(NETLIST) --self-test
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck on the final GDS, in a form that counts a diode for a
+# layer only when metal up to that layer joins it to the gate, made from the
+# kit's deck at run time. The self-test runs it on two one-gate layouts.
+.PHONY: antenna-strict antenna-self-test
+
+antenna-strict: $(PNR)/6_final.gds
+	THREADS=$(THREADS) scripts/antenna_strict $(PNR)/6_final.gds genet_fmt $(BUILD)/antenna/final
+
+antenna-self-test:
+	THREADS=2 scripts/antenna_strict --self-test $(BUILD)/antenna/self_test
+
+# WIDE TOPMETAL2 SPACE
+# The kit's recommended rule TM2.bR on the final GDS, which the sign-off DRC
+# leaves out. The self-test runs it on two pairs of rails.
+.PHONY: wide-metal-space wide-metal-space-self-test
+
+wide-metal-space: $(PNR)/6_final.gds
+	$(PYTHON) scripts/wide_metal_space.py $(PNR)/6_final.gds genet_fmt
+
+wide-metal-space-self-test:
+	@mkdir -p $(BUILD)/wide_metal_space
+	$(PYTHON) scripts/wide_metal_space.py --self-test $(BUILD)/wide_metal_space
 
 # HOLD CELLS
 # Where the final database's hold cells sit, by class of hold path, with the

@@ -291,6 +291,10 @@ for the buses:
 - A bank read takes 7.3 ns at the slow corner and leaves about 2 ns, so each read register sits beside its
   bank's data outputs. The bank write registers sit in the channels in front of their banks.
 - Halos are 40 um between macros and 20 um between the spine rows.
+- An SRAM input has a gate area of about 0.2 um2, so 40 um2 of metal on its net reaches the kit's antenna
+  ratio of 200, and the wiring inside the macro counts too, which the router's antenna check does not see.
+  Every SRAM input therefore has a diode in the row in front of its pin, and every gate that an SRAM output
+  drives has one beside it, placed before global routing.
 
 Pads are 80 um wide. With about 2350 um of pad row on each edge, an edge holds 29 pads:
 
@@ -357,11 +361,12 @@ The tree is built in this order:
 Power
 -----
 
-The core ring is on TopMetal1 and TopMetal2, fed by the four VDD and four VSS pads. Straps on TopMetal1 and
-TopMetal2 cross the core, and Metal1 carries the rows. Metal5 straps lie over the macros only, where they cross
-each macro's Metal4 supply pins and join the TopMetal1 straps. The logic is fed from its Metal1 rails straight
-to the TopMetal1 straps, because Metal5 straps over the logic would run along the rails, join nothing below and
-block the via stacks from the rails to TopMetal1. Signals use Metal1 to Metal5.
+The core ring is on TopMetal1 and TopMetal2, fed by the four VDD and four VSS pads. Its two rails are 11 um wide
+and 5 um apart, as the kit's recommended rule for TopMetal2 beside a line wider than 5 um (TM2.bR) asks. Straps on
+TopMetal1 and TopMetal2 cross the core, and Metal1 carries the rows. Metal5 straps lie over the macros only, where
+they cross each macro's Metal4 supply pins and join the TopMetal1 straps. The logic is fed from its Metal1 rails
+straight to the TopMetal1 straps, because Metal5 straps over the logic would run along the rails, join nothing
+below and block the via stacks from the rails to TopMetal1. Signals use Metal1 to Metal5.
 
 The static drop must stay within 2% per rail at 1.25 times full-load power, which is 1.6% (19.2 mV at 1.2 V)
 at full-load power with the pads as sources.
@@ -380,4 +385,6 @@ specification. The testbench drives the chip through its pads, checks every egre
 reference of the data path, and its ``workload`` run measures the egress rate. RTL assertions cover the
 six-cycle CRC rule, one write a cycle on each bank port, one Gray step a cycle on each FIFO pointer, and SRAM
 enables only on accessed cycles. The sign-off command checks the bench on RTL and netlists, coverage, mutants,
-equivalence, crossings, timing in every mode at both corners, layout, power, IR drop, DRC and LVS.
+equivalence, crossings, timing in every mode at both corners, layout, power, IR drop, DRC and LVS. Two rules of
+the kit that its DRC leaves out are checked on the final GDS by the project's own scripts: the antenna ratio
+with a diode counted only from the metal that joins it to the gate, and the space beside wide TopMetal2 lines.

@@ -5,6 +5,7 @@
 set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_eco"}]
 source flow/common.tcl
+source flow/macro_diodes.tcl
 
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -184,6 +185,16 @@ proc delay_pin {pin count} {
   }
 }
 
+# Cells added through odb leave the resizer's parasitics invalid, and its
+# next edit stops (EST-0104). The estimate is made again before that edit.
+# Timing after the ECO comes from a new extraction.
+proc estimate_after_diodes {} {
+  if {[info exists ::diodes_unestimated] && $::diodes_unestimated} {
+    estimate_parasitics -placement
+    set ::diodes_unestimated 0
+  }
+}
+
 # A diode beside every gate pin of the net, so that rerouting cannot move the
 # violation to another of its pins. A pin that breaks the rule with its diode
 # in place was met where the router joined the diode through another branch.
@@ -203,11 +214,9 @@ proc protect_net {name pins} {
     if {![$iterm isInputSignal] || $type ni {CORE BLOCK}} {
       continue
     }
-    # An SRAM's input pin takes no diode beside it, since its pins lie on
-    # the macro's edge. A pin that breaks the rule gets a buffer at its edge,
-    # so that the long wire ends on the buffer's gate. In run final (commit
-    # c2519ac) bank 7's A_DIN[46] was left at a cumulative ratio of 213
-    # against 200 on Metal3, and the stage stopped.
+    # An SRAM input already has its diode in front of the pin. One that
+    # still breaks the rule gets a buffer at the macro's edge, so that the
+    # long wire ends on the buffer's gate.
     if {$type == "BLOCK"} {
       if {$pin in $pins && ![dict exists $::protected $pin]} {
         set load [get_pins -quiet $pin]
@@ -218,6 +227,7 @@ proc protect_net {name pins} {
         if {!$found} {
           utl::error FLW 76 "antenna pin $pin has no shape"
         }
+        estimate_after_diodes
         insert_buffer -buffer_cell $antenna_buffer -load_pins $load \
           -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
           -buffer_name eco_antenna_ -net_name eco_antenna_net_
@@ -232,6 +242,7 @@ proc protect_net {name pins} {
       add_diode $iterm
       dict set ::protected $pin 1
     } elseif {$pin in $pins} {
+      estimate_after_diodes
       insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $pin] -location [location_of $inst] \
         -buffer_name eco_antenna_ -net_name eco_antenna_net_
       incr ::antenna_buffers
@@ -254,6 +265,7 @@ proc add_diode {iterm} {
   $diode setLocation [$box xMax] [$box yMin]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$iterm getNet]
+  set ::diodes_unestimated 1
 }
 
 # Cells and nets before an edit
@@ -632,6 +644,9 @@ dict for {net pins} $antennas_before {
 }
 
 # ROUTING
+# A buffer or delay cell in front of an SRAM input, or a new gate on an SRAM
+# output, gets its diode before the changes are placed and routed.
+macro_diodes ${eco_name}_macro_diode_
 place_and_route_changes
 
 # Rerouted nets can break the antenna rule again. Each round protects the
@@ -651,6 +666,7 @@ while {[dict size $antennas] && $antenna_rounds < 6} {
   dict for {net pins} $antennas {
     protect_net $net $pins
   }
+  incr ::antenna_changes [tcl::mathop::+ {*}[macro_diodes ${eco_name}_macro_diode_]]
   if {$::antenna_changes == 0} {
     puts "antenna round $antenna_rounds: nothing left to add"
     global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
@@ -750,6 +766,7 @@ puts $handle "limit violations after: $limits_after"
 puts $handle "antenna violations before: [dict size $antennas_before]"
 puts $handle "antenna rounds after detailed routing: $antenna_rounds"
 puts $handle "antenna violations after: $antennas_left"
+puts $handle "SRAM pins and gates that SRAMs drive without a diode of their net within $macro_diode_reach um: [macro_diodes_missing]"
 puts $handle "detailed routing violations: $drc_markers"
 puts $handle "scan output misses in shift mode: $scan_misses"
 puts $handle "run time: [expr {[clock seconds] - $started}] s"

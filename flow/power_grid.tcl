@@ -33,17 +33,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Carried across the core by the TopMetal2 sheet alone, fed from both sides,
 # the full 50 mA drops 50e-3 * 0.22 / 8 = 1.4 mV.
 #
-# The ring is 12 um on each layer (1.75 mohm/um on TopMetal1) and is linked
+# The ring is 11 um on each layer (1.91 mohm/um on TopMetal1) and is linked
 # to the supply bus of every pad, which carries part of the current along the
 # edges. Counted on the ring alone, each supply pad sits near the middle of
 # its edge and feeds half an edge (1155 um) each way with 6.25 mA, which the
-# straps draw off along the way: 6.25e-3 * 1.75e-3 * 1155 / 2 = 6.3 mV.
+# straps draw off along the way: 6.25e-3 * 1.91e-3 * 1155 / 2 = 6.9 mV.
 #
-# That totals under 8 mV (0.7%), so the grid stays within the target even if
+# That totals under 8.5 mV (0.7%), so the grid stays within the target even if
 # the measured power is twice the estimate. Narrow TopMetal1 straps keep the
 # via stacks, which block Metal2 to Metal5 below them, to 5% of the columns.
-set ring_width 12.0
-set ring_spacing 3.0
+#
+# The two rails of the ring run side by side round the whole core. The kit's
+# rule TM2.bR asks for 5.0 um between TopMetal2 lines where one is wider than
+# 5.0 um and they run side by side for more than 50 um, so the rails stand
+# 5.0 um apart on both layers. The rails are 11 um wide, so that the outer
+# one still ends 29 um from the core, 6 um inside the pad row: the link of
+# an inner rail on the north and south edges drops from TopMetal1 to
+# TopMetal2 in that gap, and a 12 um ring left only 2.56 um for its vias
+# (FLW-0020).
+set ring_width 11.0
+set ring_spacing 5.0
 set ring_offset 2.0
 set rail_width 0.44
 set top1_width 4.0

@@ -10,6 +10,20 @@ if {$stop_after ni {"" global} || $resume ni {"" global}} {
   utl::error FLW 40 "ROUTE_STOP and ROUTE_FROM must be empty or global, not '$stop_after' and '$resume'"
 }
 
+# DIODES AT THE SRAMS
+# Beside every SRAM input pin and every gate that an SRAM output drives,
+# before global routing, so that the router joins each diode to its pin on
+# short low metal. Nets that repair splits below get theirs again with the
+# antenna repair. The cells are added before the first parasitics estimate:
+# added after it, they left the estimate invalid and repair_design stopped
+# (EST-0104).
+source flow/macro_diodes.tcl
+if {$resume == ""} {
+  macro_diodes route_diode_
+  detailed_placement
+  global_connect
+}
+
 # The SDC is read with the tree marked as built, without the forwarded
 # clock's stand-in latency.
 estimate_parasitics -placement
@@ -207,6 +221,7 @@ if {$resume == ""} {
   # Diodes go in before detailed routing. Each one moves cells, so their
   # nets are routed again.
   global_route -start_incremental
+  macro_diodes route_diode_
   repair_antennas sg13g2_antennanp -iterations 5
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
@@ -262,6 +277,7 @@ if {[file exists $drc_report]} {
 set handle [open $report_dir/5_route_summary.rpt w]
 puts $handle "detailed routing violations: $violations"
 puts $handle "antenna violations: [check_antennas]"
+puts $handle "SRAM pins and gates that SRAMs drive without a diode of their net within $macro_diode_reach um: [macro_diodes_missing]"
 close $handle
 puts "detailed routing violations: $violations"
 report_design_area
