@@ -645,8 +645,9 @@ dict for {net pins} $antennas_before {
 
 # ROUTING
 # A buffer or delay cell in front of an SRAM input, or a new gate on an SRAM
-# output, gets its diode before the changes are placed and routed.
-macro_diodes ${eco_name}_macro_diode_
+# output, gets its diode before the changes are placed and routed. The names
+# must not begin with the stage's number, which no Verilog name may.
+macro_diodes eco_macro_diode_
 place_and_route_changes
 
 # Rerouted nets can break the antenna rule again. Each round protects the
@@ -666,7 +667,7 @@ while {[dict size $antennas] && $antenna_rounds < 6} {
   dict for {net pins} $antennas {
     protect_net $net $pins
   }
-  incr ::antenna_changes [tcl::mathop::+ {*}[macro_diodes ${eco_name}_macro_diode_]]
+  incr ::antenna_changes [tcl::mathop::+ {*}[macro_diodes eco_macro_diode_]]
   if {$::antenna_changes == 0} {
     puts "antenna round $antenna_rounds: nothing left to add"
     global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
