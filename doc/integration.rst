@@ -397,6 +397,10 @@ Limits and open items
 - **Port skew margin**: ``queue_data[3][57]_reg`` is clocked 0.456 ns after the mean of the clk registers at
   the slow corner, 44 ps inside the specification's 0.5 ns. The budgets at the pins above are met with their
   margins.
+- **Kit rules outside sign-off**: the sign-off DRC leaves out the kit's recommended rules and counts an
+  antenna diode that only a higher metal joins. ``make antenna-strict`` and ``make wide-metal-space`` check
+  the final GDS for the antenna ratio with a diode counted only from the metal that joins it, and for the
+  space beside wide TopMetal2 lines (TM2.bR). Other recommended rules of the kit are not checked.
 - **I/O supply**: IOVDD and IOVSS currents and simultaneous switching of the outputs are not analysed.
 - **Board edges and loads**: the timing holds for 2 pF per output and the ``sg13g2_buf_4`` input edge only.
 - **Test**: capture is not timed as a mode of its own and no test patterns exist. Scan shift has been
