@@ -45,3 +45,6 @@ release_1_1,393cc9b,release,0.549,,0.078,0,0,494830,release_1_1.rst
 trial_1_2,bed4a51,sign-off timing and crossings (signoff run --only),0.291,,0.085,0,0,496801,release_1_2.rst
 rebuild_1_2,55dd762,sign-off (make signoff from an empty folder),0.291,,0.085,0,0,496801,release_1_2.rst
 release_1_2,72e674e,release,0.291,,0.085,0,0,496801,release_1_2.rst
+trial_1_3,b192d58,sign-off timing and crossings (signoff run --only),0.246,,0.074,0,0,516580,release_1_3.rst
+rebuild_1_3,fd7f648,sign-off (make gds views from an empty folder at b192d58; then make signoff),0.246,,0.074,0,0,516580,release_1_3.rst
+release_1_3,01e0abc,release,0.246,,0.074,0,0,516580,release_1_3.rst
